@@ -1,0 +1,557 @@
+NPRACH detector specification
+=============================
+
+The ``nprach`` block detects NB-IoT NPRACH preambles received on two antennas
+and estimates the timing advance and frequency offset of each detected UE. It
+takes the front end's FFT output on a 64-bit AXI4-Stream, follows the hopping
+pattern of every candidate preamble, accumulates conjugate products of
+symbol-group values over the repetitions, searches a 64 x 8 timing-by-frequency
+grid for each candidate and sends 64-bit reports on a second AXI4-Stream.
+Software configures it over AHB-Lite. The ports, registers and word formats are
+in the NPRACH detector interface document. This one gives the function, the
+arithmetic, the timing of the units and the physical plan.
+
+The block is built in sky130hd with OpenROAD-flow-scripts. It runs at 80 MHz
+(``clk``, 12.5 ns) with a 50 MHz AHB clock (``hclk``, 20 ns) asynchronous to
+it, and holds seven ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_axis -> ingest -> group memories -> gather (hop) -> accumulate -> accumulator memories
+                                                                         |
+   m_axis <- report <- peak <- grid memory <- lanes (LANES) <------------+
+                                  (antenna 0 pass / antenna 1 pass)
+
+   ahb -> regs (hclk) -> cdc -> configuration in use (clk)
+
+Each beat of the sample stream is one subcarrier. Antenna 0 I and Q are in bits
+15:0 and 31:16, antenna 1 I and Q in bits 47:32 and 63:48, each a 16-bit two's
+complement value. A symbol is 48 beats, beat k being subcarrier k, and its
+last beat carries ``s_axis_tlast``. Five symbols form a symbol group, four
+groups a repetition, and an occasion has 1 to 128 repetitions. The first beat
+of an occasion carries ``s_axis_tuser``.
+
+The NPRACH resource is the subcarriers ``offset`` to ``offset + count - 1``
+(count 12, 24, 36 or 48). Candidate ``k`` (0 to count - 1) is the preamble
+whose first tone is ``k mod 12`` inside the 12-subcarrier band that starts at
+``offset + 12 * floor(k / 12)``. Beats outside the resource are accepted and
+dropped.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingest
+     - ``nprach_ingest``
+     - Counts beats, symbols, groups and repetitions, checks framing, shifts
+       each sample right and sums the five symbols of a group in place in the
+       group memory. Owns the stall rules and the port-1 arbitration of the
+       group memories.
+   * - Hop generator
+     - ``nprach_hop``
+     - Gold sequence seeded by the cell identity, and the cumulative
+       repetition hop.
+   * - Gather
+     - ``nprach_gather``
+     - Reads the four group values of each candidate and forms the six
+       conjugate products for each antenna.
+   * - Accumulate
+     - ``nprach_accum``
+     - Adds each product into its bin of the accumulator memories on port 0.
+   * - Search control
+     - ``nprach_search``
+     - Runs candidates, antennas and grid points, reads the accumulators on
+       port 1, feeds the lanes and combines the antenna energies through the
+       grid memory.
+   * - Correlator lane
+     - ``nprach_lane``, ``nprach_twiddle``
+     - Rotates the ten bins of one grid point, sums them and takes the energy.
+   * - Peak tracker
+     - ``nprach_peak``
+     - Noise sum, two-peak tracker, threshold test.
+   * - Report
+     - ``nprach_report``
+     - Report FIFO, end-of-occasion word and the ``m_axis`` port.
+   * - Registers
+     - ``nprach_regs``, ``nprach_cdc``
+     - AHB-Lite target, register file, interrupt, and the crossings between
+       ``hclk`` and ``clk``.
+   * - Wrappers
+     - ``nprach_sram``, ``nprach_clock_gate``, ``nprach_sync``,
+       ``nprach_reset_sync``
+     - SRAM macro with its read capture registers, ``sdlclkp`` clock gate,
+       two-flop synchronizer, reset synchronizer.
+
+Hopping
+-------
+
+The tone of candidate ``k`` in symbol group ``i`` (``i = 4r + g``, repetition
+``r``, group ``g``) follows the NB-IoT rule (3GPP TS 36.211, NPRACH section).
+The relative tone ``n(i)`` runs from 0 to 11:
+
+- ``n(0) = k mod 12``.
+- ``n(4r) = (n(0) + f(r)) mod 12`` for ``r >= 1``. ``f`` already accumulates
+  the hops of the earlier repetitions.
+- Groups 1 and 3: ``n(i) = n(i - 1) + 1`` if ``n(i - 1)`` is even, else
+  ``n(i - 1) - 1``.
+- Group 2: ``n(i) = n(i - 1) + 6`` if ``n(i - 1) < 6``, else ``n(i - 1) - 6``.
+- ``f(t) = (f(t - 1) + (sum over m = 0..8 of c(10t + 1 + m) * 2^m) mod 11 + 1) mod 12``
+  with ``f(-1) = 0``.
+- ``c(n)`` is the length-31 Gold sequence of TS 36.211 (pseudo-random sequence
+  generation section): ``x1`` starts as 1 followed by thirty zeros, ``x2``
+  starts with the cell identity in bits 0 to 8 and zeros above, and
+  ``c(n) = x1(n + 1600) xor x2(n + 1600)``.
+
+The sequence restarts at every occasion with the cell identity of the
+configuration in use. The absolute tone is
+``offset + 12 * floor(k / 12) + n(i)``. Within a repetition groups 0 and 1
+differ by +/-1, groups 1 and 2 by +/-6, and groups 2 and 3 by the opposite of
+the first hop, so group 3 is group 0 +/- 6.
+
+Ingest
+------
+
+Each of the four 16-bit components of a beat is shifted right arithmetically
+by ``input_shift`` (0 to 3). For symbol 0 of a group the shifted values are
+written to the group memory. For symbols 1 to 4 the stored value is read, the
+new one added, and the sum saturated to 16 bits before it is written back. The
+saturation acts after every addition.
+
+Group memory word: Q in bits 31:16 and I in bits 15:0, antenna 0 in
+``u_group_mem0``, antenna 1 in ``u_group_mem1``. Address
+``{parity, group[1:0], subcarrier[5:0]}``, where parity is bit 0 of the
+repetition index, so repetition ``r + 1`` is written while repetition ``r`` is
+gathered. 384 of the 512 words are used.
+
+Port 0 of each group memory is written by ingest only. Port 1 reads for the
+in-place sum have priority, and the gather reads port 1 in every other cycle.
+
+Framing
+~~~~~~~
+
+A beat with ``tuser`` starts an occasion. Inside an occasion the ingest counts
+beats 0 to 47, symbols 0 to 4, groups 0 to 3 and repetitions. The occasion
+ends normally with ``tlast`` on beat 47 of symbol 4 of group 3 of the last
+repetition. A framing error is:
+
+- ``tlast`` on a beat other than 47, or beat 47 without ``tlast``;
+- ``tuser`` on any beat of an occasion that has not ended.
+
+A framing error aborts the occasion. Its beats are then dropped until the next
+``tuser``; the error is counted in the interrupt status, and an
+end-of-occasion word with the error bit is queued after the reports of the
+occasions before it. When ``tuser`` caused the error, that beat starts the new
+occasion. Beats outside an occasion are dropped without error.
+
+At the ``tuser`` beat the ingest copies the received configuration into the
+configuration in use. If ``enable`` is 0 the occasion is not started and its
+beats are dropped. If ``offset + count > 48`` the occasion is refused: the
+configuration-error interrupt bit is set, an end-of-occasion word with the
+error bit is queued, and the beats are dropped.
+
+Stalls
+~~~~~~
+
+``s_axis_tready`` is driven from a register behind a two-beat input buffer.
+The ingest stops taking beats from that buffer, so ``s_axis_tready`` falls,
+only where a beat would overwrite data that is still needed:
+
+1. The first beat of repetition ``r + 2`` waits until the gather of
+   repetition ``r`` has read all its group values.
+2. A ``tuser`` beat waits until the gather and accumulate are idle, the search
+   of the previous occasion has read its last accumulator, and no aborted
+   occasion's end-of-occasion word is still to be queued.
+3. ``s_axis_tready`` is low while ``clk`` logic is in reset and after its
+   release until the configuration sent by the ``hclk`` side has arrived.
+
+In the field neither of the first two happens: NPRACH occasions are at least
+14 ms apart and a repetition lasts 5.6 ms (format 0). A bench that sends
+symbols back to back reaches both.
+
+Products and bins
+-----------------
+
+For each repetition the gather reads, for every candidate, the four group
+values ``G0`` to ``G3`` of both antennas at that candidate's tones, and forms
+six products, each the later group's value times the conjugate of the earlier
+one. With ``Ga = Ia + jQa`` and ``Gb = Ib + jQb`` (``b`` later):
+
+- ``PI = (Ib * Ia + Qb * Qa) >>> 12``
+- ``PQ = (Qb * Ia - Ib * Qa) >>> 12``
+
+``>>>`` is an arithmetic shift (rounding towards minus infinity). The exact
+products need 33 bits. After the shift they lie within +/-2^19 and are carried
+as 21-bit values.
+
+The bin of a product is set by the time gap in groups and by
+``d = n(later) - n(earlier)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Gap
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 2
+     - 3
+     - 3
+   * - d
+     - +1
+     - -1
+     - +6
+     - -6
+     - +5
+     - -5
+     - +7
+     - -7
+     - +6
+     - -6
+
+Pairs (0,1), (1,2) and (2,3) have gap 1, pairs (0,2) and (1,3) gap 2, and
+pair (0,3) gap 3. The six products of one repetition fall in six different
+bins. Bins 0 and 1 get one product in every repetition, the others about one
+in two.
+
+Accumulate
+----------
+
+Each antenna has an I and a Q accumulator memory (``u_acc_mem_i0``,
+``u_acc_mem_q0``, ``u_acc_mem_i1``, ``u_acc_mem_q1``). Address
+``10 * k + bin``, 480 words used. A word holds a 28-bit two's complement sum in
+bits 27:0, sign-extended to bits 31:28. With at most 128 products of at most
+2^19 each, the sums never overflow.
+
+In the first repetition of an occasion the accumulate writes all ten bins of
+every candidate without reading them: the six with a product get the product,
+the other four get zero. Earlier contents, from a previous occasion or from
+power-up, are never read. In later repetitions each product is read, added and
+written back on port 0. Port 1 belongs to the search.
+
+The accumulate takes the configuration of the occasion with the last
+repetition and hands the search its own copy of ``count``, ``threshold``,
+``separation``, ``grid_shift`` and ``format``, so that a new occasion's
+configuration cannot change a search in progress.
+
+Grid search
+-----------
+
+For every candidate the search evaluates, for each antenna ``a``, timing index
+``t`` (0 to 63) and frequency index ``f`` (-4 to 3):
+
+``S(t, f) = sum over bins b of B_b * W(p_b)``, with
+``p_b = (64 * gap_b * f - 8 * d_b * t) mod 512``
+
+and ``W(p) = C(p) - j S(p)``, the conjugate rotation by ``2 pi p / 512``.
+A delay of ``t`` steps puts a phase of ``-2 pi d t / 64`` on a product, so the
+timing term enters with the opposite sign to the frequency term. One ``t``
+step is 1 / (64 x 3.75 kHz) = 4.17 us. One ``f`` step is 1 / (8 T_group): 89 Hz
+in format 0 (T_group 1.4 ms) and 78 Hz in format 1 (1.6 ms).
+
+Twiddles are 12-bit values from a quarter-wave table
+``T(q) = floor(1024 * sin(2 pi q / 512) + 0.5)`` for ``q`` = 0 to 128. For
+``p`` in 0 to 511, ``S(p)`` is ``T(p)`` for ``p <= 128``, ``T(256 - p)`` for
+``128 < p <= 256``, ``-T(p - 256)`` for ``256 < p <= 384`` and ``-T(512 - p)``
+above. ``C(p) = S((p + 128) mod 512)``.
+
+Per bin the lane forms ``RI = BI * C + BQ * S`` and ``RQ = BQ * C - BI * S``
+exactly, and adds the ten ``R`` exactly (the sum stays within 2^40). The sum is
+then shifted right arithmetically by ``grid_shift`` (0 to 31) and saturated to
+16 bits, giving ``LI`` and ``LQ``. The energy is ``E = LI^2 + LQ^2``, at most
+2^31, held in 32 bits. The shift is programmable because the bin sums span
+more than 40 dB between a weak single-repetition occasion and a strong one of
+128 repetitions.
+
+Grid point ``g = 64 * (f + 4) + t`` is also the grid memory address. In the
+antenna 0 pass the energies are written to ``u_grid_mem``. In the antenna 1
+pass each energy is added to the stored antenna 0 energy of the same point and
+saturated to 2^32 - 1. These combined energies go to the peak tracker in
+increasing ``g``.
+
+Lanes
+~~~~~
+
+``LANES`` lanes work on ``LANES`` consecutive grid points at once. A lane
+spends ten cycles on a point, one bin a cycle. The search reads bin ``b`` of
+the current candidate and antenna from port 1 of the accumulator memories in
+the cycle after bin ``b - 1``, the value is registered at the macro and passed
+from lane to lane through one register in each lane, so lane ``j`` runs ``j``
+cycles behind lane 0. The lanes' energies come out on successive cycles,
+which is the rate that the peak tracker takes.
+
+A candidate takes ``ceil(512 / LANES) * 10`` cycles per antenna.
+
+Peak tracker
+~~~~~~~~~~~~
+
+For each candidate the tracker sums the 512 combined energies (``N``, 41
+bits) and keeps the best point ``(E1, t1, f1)`` and a second point
+``(E2, t2, f2)``. The circular timing distance is
+``dist(ta, tb) = min(|ta - tb|, 64 - |ta - tb|)``. For each new energy ``E`` at
+``(t, f)``, in one cycle:
+
+- With no best yet, it becomes the best.
+- If ``E > E1``, it becomes the best. The old best becomes the second if
+  ``dist(t1, t) >= separation``; otherwise the old second stays if it is valid
+  and ``dist(t2, t) >= separation``; otherwise there is no second.
+- Otherwise, if ``dist(t1, t) >= separation`` and there is no second or
+  ``E > E2``, it becomes the second.
+
+Ties keep the earlier point. A point is reported when
+``E * 2^17 > threshold * N``, which is ``E > (threshold / 256) * (N / 512)``:
+the energy exceeds the threshold (unsigned 8.8) times the mean energy of the
+candidate's grid. The best point is reported first (rank 0), then the second
+(rank 1).
+
+Report latency
+~~~~~~~~~~~~~~
+
+Counted from the cycle in which a lane delivers a candidate's last antenna 1
+energy to the cycle in which the report is valid on ``m_axis``, with the FIFO
+empty: combine 1, tracker and noise sum 1, threshold product 2, report
+register 1. The first report is valid after 5 cycles, the second after 6, and
+the end-of-occasion word after the last candidate after 7 at most. The bound
+is 7 cycles, and an assertion in ``nprach_report`` holds it.
+
+Report FIFO and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report FIFO holds four words. The search starts a candidate's antenna 1
+pass only when the FIFO has at least three free places, enough for two
+reports and the end-of-occasion word, so no report is ever dropped however
+long ``m_axis_tready`` stays low. The antenna 0 pass does not wait.
+
+End of occasion
+~~~~~~~~~~~~~~~
+
+A report cannot know whether a later candidate will also report, so reports
+never carry ``m_axis_tlast``. Every occasion that was started or refused ends
+with one end-of-occasion word, which carries ``m_axis_tlast``. It holds the
+occasion's report count and format, and an error bit for an aborted or refused
+occasion (which has no reports).
+
+Throughput
+----------
+
+With 48 subcarriers an occasion's search takes 48 x 2 x 1,280 = 122,880
+cycles (1.54 ms) at 4 lanes, 164,160 at 3 and 98,880 at 5, within the MAC's
+2.5 ms (200,000 cycles). The last repetition's gather and accumulate add about
+48 x 18 cycles ahead of it. The bench prints ``FIGURE search_cycles N``,
+counted from the handshake of an occasion's last input beat to the handshake
+of its end-of-occasion word, with ``m_axis_tready`` held high, on a
+48-subcarrier occasion.
+
+Bit widths
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Rule
+   * - Input sample
+     - 16
+     - two's complement, shifted right by ``input_shift``
+   * - Group value
+     - 16
+     - saturating sum of five shifted samples
+   * - Product
+     - 21
+     - exact 33-bit product shifted right by 12
+   * - Accumulator
+     - 28
+     - exact sum of up to 128 products
+   * - Twiddle
+     - 12
+     - quarter-wave table, scale 1024
+   * - Lane sum
+     - 42
+     - exact sum of ten rotated bins
+   * - Scaled lane sum
+     - 16
+     - shifted right by ``grid_shift``, saturated
+   * - Energy
+     - 32
+     - ``LI^2 + LQ^2``; combined energy saturates
+   * - Noise sum
+     - 41
+     - exact sum of 512 combined energies
+
+Clocks and resets
+-----------------
+
+``clk`` clocks everything but the AHB target. ``hclk`` clocks ``nprach_regs``
+and the ``hclk`` side of ``nprach_cdc``.
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
+released through ``nprach_reset_sync`` after two ``clk`` edges. ``hresetn``
+resets the ``hclk`` domain directly, because an AHB-Lite master may start a
+transfer in the first cycle after HRESETn rises; its release is timed on
+``hclk`` as recovery and removal.
+
+Each reset must be held low for at least 8 ``hclk`` cycles (160 ns) with both
+clocks running. That covers a return-to-zero handshake in either direction:
+two synchronizer stages and one register in the receiving clock, then the
+same on the way back, at most 3 cycles of either clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - 
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - Stops
+     - ingest, gather, accumulate, search, lanes, tracker, report FIFO, the
+       ``clk`` side of the crossings; the occasion in progress, the search
+       and the queued reports are lost, with no end-of-occasion word
+     - register file, interrupt status and enables, ``irq``, the ``hclk``
+       side of the crossings
+   * - Keeps
+     - register file, interrupt status; memory contents, which are never
+       read before they are written again
+     - the occasion, search and reports in progress; the configuration in
+       use and the received configuration
+   * - Ports
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low
+     - ``ahb_hreadyout`` high, ``irq`` low
+   * - After release
+     - the ``hclk`` side sends the held configuration again, and
+       ``s_axis_tready`` stays low until it has arrived
+     - the register reset values are sent to the ``clk`` side and act from
+       the next occasion; events raised meanwhile set their interrupt bits
+
+With both resets together the block starts as from power-up. ``test_mode``
+holds the internal resets under the reset ports' control, so scan capture can
+reset the block.
+
+Crossings
+---------
+
+Configuration. Software writes ``hclk`` registers. The ``hclk`` side keeps a
+separate held copy of the whole configuration, which changes only while no
+transfer is in flight, and sends it with a request and acknowledge that both
+return to zero. The ``clk`` side takes the held copy into its received
+configuration when the synchronized request rises, and acknowledges. A write
+during a transfer sets a pending bit, and the next transfer starts after the
+acknowledge has fallen. The held copy has no reset: ``hresetn`` clears only
+the handshake, so a transfer caught by ``hresetn`` still carries a stable,
+complete set. The received configuration becomes the configuration in use at
+the next ``tuser`` beat.
+
+The ``clk`` side also holds a level, ``configured``, cleared by ``rst_n`` and
+set when a configuration arrives. While the synchronized level is low and no
+transfer is in flight, the ``hclk`` side sends the held copy again.
+
+Events. Occasion done (end-of-occasion word accepted), framing error and
+configuration error are raised in ``clk`` and collected in a pending set. The
+``clk`` side sends that set with its own return-to-zero handshake, and the
+``hclk`` side ORs it into the interrupt status when the synchronized request
+rises. The event data held during a transfer has no reset, for the same reason
+as the held configuration.
+
+Status levels (``configured``, occasion active, search busy) cross through
+two-flop synchronizers and are read a few cycles late.
+
+A crossing's state never depends on how many transfers came before a reset.
+
+Test
+----
+
+Full scan with four chains of about equal length, stitched by placement, one
+quarter of the strip each. The ``hclk`` flops sit on one chain behind a lockup
+latch. The scan ports are in the RTL with ``scan_out`` tied low, and the chains
+are stitched in the layout. Every unit has its own ``sdlclkp`` clock gate
+behind ``nprach_clock_gate``, as does every wide register bank with a common
+enable; the gates' test enable is ``scan_en``. In shift mode ``clk`` and
+``hclk`` both run at 40 ns, driven in phase by the tester.
+
+Floorplan
+---------
+
+The outline is a strip about four times as long as it is tall. Its size is set
+from the synthesized cell area so that standard cells fill 41% of the area
+that macros and their halos leave free. The SRAMs are too long for one row in
+their normal orientation (7 x 683 um) and too tall for two rows, so they stand
+in one row turned by 90 degrees (416.5 um wide, 683.1 um tall), 20 um above
+the south core edge, in data-flow order from west to east. Logic sits in a
+band along the north edge, in the channels between macros and at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West end
+     - input buffer and ingest, next to the west pins
+   * - ``u_group_mem0``, ``u_group_mem1``
+     - group memories, 40 um apart
+   * - Gather channel (200 um)
+     - gather, hop generator, complex multipliers
+   * - ``u_acc_mem_i0`` to ``u_acc_mem_q1``
+     - accumulators, 60 um apart; their port-0 adders, read registers and the
+       search control in the channels
+   * - ``u_grid_mem``
+     - grid energies
+   * - East end
+     - peak tracker, report FIFO, output registers
+   * - North band (full length)
+     - the lanes, spread over the whole length in chain order, and the AHB
+       target at mid-length under the north pins
+   * - South channel (20 um)
+     - routing to the pins on the macros' south edges
+
+Pins: streams centered on the west and east edges (met3), AHB and ``irq`` at
+mid-length of the north edge (met2), clocks, resets and scan at the mouths of
+the middle channels on the south edge (met2). Signals route on met1 to met4.
+Only met1 and met3 run east-west, and met4 is blocked over the macros, so the
+band's east-west capacity is the scarce resource.
+
+Power: met1 rails, met4 straps in the logic regions, met5 straps across the
+whole block at the chip's pitch (27.2 um, offset 13.6 um, 1.6 um wide). Turned
+by 90 degrees, the SRAM's met4 ring runs east-west, parallel to met5, so the
+stock macro grid connects nothing. Our own macro grid lays met5 over the
+ring's met4 segments and carries them into the channels, where the core's met4
+straps cross them. The grid is fed only at the met5 strap ends on the west and
+east edges.
+
+Clock: ``clk`` and ``hclk`` enter at the mouth of the channel between
+``u_acc_mem_q0`` and ``u_acc_mem_i1``, rise through it to the band, and spread
+east and west along the band and down each channel. The tree balances the SRAM
+clock pins against the flops that launch and capture their data, and keeps the
+port registers at both ends near the mean arrival.
+
+Revised outline
+---------------
+
+After base sign-off the north neighbor takes a full-length strip along our
+north edge equal to one eighth of the area that macros and halos leave free,
+so cell utilization rises from 41% to 47%. The scan-inserted netlist is kept
+and proved equivalent. Macros and cells may move. West, east and south pins
+keep their positions, and north pins keep their order and x position on the
+new edge.
