@@ -1,0 +1,56 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# The tester drives clk and hclk in phase at 25 MHz, so they are timed as one
+# synchronous pair here, crossings and the lockup latch included.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.35 [get_clocks clk]
+set_clock_uncertainty -setup 0.5 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
+
+# MODE
+# Shift mode: internal resets follow the reset ports
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: the scan muxes select the chain and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 0.75 [current_design]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so it is derated by 10% in both corners
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# SCAN AND RESET PORTS
+set outside [at_mean_arrival clk]
+set tester_inputs [get_ports {scan_in[*] rst_n}]
+set tester_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 10.0 $tester_inputs
+set_input_delay {*}$outside -min 0.0 $tester_inputs
+set_output_delay {*}$outside -max 10.0 $tester_outputs
+set_output_delay {*}$outside -min 0.0 $tester_outputs
+
+# SAMPLE AND REPORT STREAMS
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
+set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_input_delay {*}$outside -max 4.4 $stream_inputs
+set_input_delay {*}$outside -min 0.0 $stream_inputs
+set_output_delay {*}$outside -max 6.3 $stream_outputs
+set_output_delay {*}$outside -min 0.0 $stream_outputs
+
+# AHB-LITE TARGET
+set outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay {*}$outside -max 9.0 $ahb_inputs
+set_input_delay {*}$outside -min 0.0 $ahb_inputs
+set_output_delay {*}$outside -max 10.0 $ahb_outputs
+set_output_delay {*}$outside -min 0.0 $ahb_outputs

@@ -1,0 +1,60 @@
+# DESIGN
+export DESIGN_NAME = nprach
+export DESIGN_NICKNAME = nprach
+export PLATFORM = sky130hd
+export NPRACH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export NPRACH_RTL_DIR ?= $(NPRACH_ROOT)/rtl
+export NPRACH_VIEWS ?= $(NPRACH_ROOT)/build/flow/views
+export VERILOG_FILES = $(sort $(wildcard $(NPRACH_RTL_DIR)/*.sv))
+export SDC_FILE = $(NPRACH_ROOT)/constraints/nprach_func.sdc
+
+# SRAM VIEWS
+export ADDITIONAL_LEFS = $(NPRACH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LIBS = $(NPRACH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# CORNERS
+# The SRAM has a typical view only; it is used at both corners and derated in the SDC.
+export CORNERS = slow fast
+export SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(NPRACH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(NPRACH_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(NPRACH_ROOT)/flow/outline.tcl
+export FOOTPRINT_TCL = $(NPRACH_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(NPRACH_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(NPRACH_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(NPRACH_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(NPRACH_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(NPRACH_ROOT)/flow/sram_grid.tcl
+export NPRACH_UTILIZATION = 41
+export NPRACH_STRIP_FRACTION = 0
+export NPRACH_DIE_MARGIN = 5.52 8.16
+export NPRACH_MACRO_ORDER = u_group_mem0 u_group_mem1 u_acc_mem_i0 u_acc_mem_q0 u_acc_mem_i1 u_acc_mem_q1 u_grid_mem
+export NPRACH_MACRO_ORIENT = MXR90 MXR90 R90 MXR90 R90 MXR90 MXR90
+export NPRACH_MACRO_GAPS = 100 40 200 60 60 60 60 124
+export NPRACH_MACRO_ABOVE_CORE = 20
+export NPRACH_MACRO_GRID = 6.9 0.8
+export NPRACH_MACRO_HALO = 10
+export NPRACH_PIN_LAYERS = west:met3 east:met3 north:met2 south:met2
+export NPRACH_REGION_DENSITY_MAX = 70
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(NPRACH_ROOT)/flow/scan_stitch.tcl
+export NPRACH_SCAN_CHAINS = 4
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# RUN OPTIONS
+export NPRACH_CELL_AREA_UM2 ?=

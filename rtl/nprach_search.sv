@@ -1,0 +1,340 @@
+// Search control: runs candidates, antennas and grid rounds, feeds the lanes and combines the antennas.
+module nprach_search #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // occasion token
+  input  logic                  occ_valid,
+  output logic                  occ_ready,
+  input  logic                  occ_error,
+  input  logic                  occ_format,
+  input  logic [1:0]            occ_count_code,
+  input  logic [15:0]           occ_threshold,
+  input  logic [5:0]            occ_separation,
+  input  logic [4:0]            occ_grid_shift,
+  output logic                  search_acc_busy,
+  output logic                  st_searching,
+
+  // accumulator memories, port 1
+  output logic [8:0]            acc_rd_addr,
+  output logic [1:0]            acc_rd_enable,     // I and Q memories of antenna 0 and 1
+  input  logic [27:0]           acc_i0_rdata,
+  input  logic [27:0]           acc_q0_rdata,
+  input  logic [27:0]           acc_i1_rdata,
+  input  logic [27:0]           acc_q1_rdata,
+
+  // head of the lane chain
+  output logic                  feed_valid,
+  output logic [3:0]            feed_index,
+  output logic [9:0]            feed_point,
+  output logic [27:0]           feed_i,
+  output logic [27:0]           feed_q,
+  output logic [4:0]            grid_shift,
+
+  // lane energies
+  input  logic [LANES-1:0]      lane_early,        // energy valid three cycles later
+  input  logic [32*LANES-1:0]   lane_energy,
+
+  // grid memory
+  output logic                  grid_wr_enable,
+  output logic [8:0]            grid_wr_addr,
+  output logic [31:0]           grid_wr_data,
+  output logic                  grid_rd_enable,
+  output logic [8:0]            grid_rd_addr,
+  input  logic [31:0]           grid_rd_data,
+
+  // combined energies to the tracker
+  output logic                  combined_valid,
+  output logic [31:0]           combined_energy,
+  output logic [5:0]            combined_t,
+  output logic [2:0]            combined_f,
+  output logic                  combined_first,
+  output logic                  combined_last,
+  output logic [5:0]            combined_candidate,
+  output logic                  combined_final,
+  output logic [15:0]           threshold,
+  output logic [5:0]            separation,
+  output logic                  format,
+
+  // report FIFO
+  input  logic [2:0]            report_free,
+  input  logic                  end_written,
+  output logic                  abort_request,
+  output logic                  candidate_end
+);
+
+  logic gated_clk;
+
+  logic       take;
+  logic [1:0] count_code;
+  logic [5:0] candidate_limit;
+
+  // READ SIDE
+  logic       reading;
+  logic       searching;
+  logic       room;                // three free FIFO places
+  logic [5:0] read_candidate;
+  logic       read_antenna;
+  logic [9:0] round_point;
+  logic [3:0] bin;
+  logic [8:0] address;
+  logic [8:0] candidate_base;
+  logic       issue;
+  logic       last_bin;
+  logic       last_round;
+  logic       last_candidate;
+  logic       pass_start;
+  logic       fetch_valid;
+  logic [3:0] fetch_index;
+  logic [9:0] fetch_point;
+  logic       fetch_antenna;
+  logic       feed_antenna;
+
+  // ENERGY SIDE
+  logic [LANES-1:0] notice_select;
+  logic [LANES-1:0] early_select;
+  logic [LANES-1:0] select;
+  logic             energy_notice;
+  logic             energy_coming;
+  logic             energy_valid;
+  logic [31:0]      energy;
+  logic [32:0]      energy_sum;
+  logic [8:0]       out_point;
+  logic             out_antenna;
+  logic [5:0]       out_candidate;
+  logic [8:0]       early_point;
+  logic [8:0]       energy_point;
+  logic             pass_end;
+  logic             combined_any;
+  logic             combined_antenna;
+  logic [8:0]       combined_point;
+
+  nprach_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (occ_valid | searching | abort_request),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // OCCASION TOKEN
+  // An error token waits for one free place, and a second one waits until the first word is written.
+  assign occ_ready = !searching && !abort_request && (!occ_error || report_free != 3'd0);
+  assign take = occ_valid & occ_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (take) begin
+      count_code <= occ_count_code;
+      threshold <= occ_threshold;
+      separation <= occ_separation;
+      grid_shift <= occ_grid_shift;
+      format <= occ_format;
+    end
+  end
+
+  assign candidate_limit = 6'd11 + 6'({count_code, 3'b000}) + 6'({count_code, 2'b00});
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_request <= 1'b0;
+      searching <= 1'b0;
+    end
+    else begin
+      abort_request <= take & occ_error;
+      if (take && !occ_error)
+        searching <= 1'b1;
+      else if (end_written)
+        searching <= 1'b0;
+    end
+  end
+
+  assign st_searching = searching;
+  assign search_acc_busy = reading;
+
+  // ACCUMULATOR READS
+  // The FIFO only fills from this search, so a room flag one cycle old is safe.
+  assign last_bin = bin == 4'd9;
+  assign last_round = round_point >= 10'(512 - LANES);
+  assign last_candidate = read_candidate == candidate_limit;
+  assign pass_start = bin == 4'd0 && round_point == 10'd0;
+  assign issue = reading && !(pass_start && read_antenna && !room);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+      reading <= 1'b0;
+      read_candidate <= 6'd0;
+      read_antenna <= 1'b0;
+      round_point <= 10'd0;
+      bin <= 4'd0;
+      address <= 9'd0;
+      candidate_base <= 9'd0;
+    end
+    else begin
+      room <= report_free >= 3'd3;
+      if (take && !occ_error) begin
+        reading <= 1'b1;
+        read_candidate <= 6'd0;
+        read_antenna <= 1'b0;
+        round_point <= 10'd0;
+        bin <= 4'd0;
+        address <= 9'd0;
+        candidate_base <= 9'd0;
+      end
+      else if (issue) begin
+        if (!last_bin) begin
+          bin <= bin + 4'd1;
+          address <= address + 9'd1;
+        end
+        else begin
+          bin <= 4'd0;
+          if (!last_round) begin
+            round_point <= round_point + 10'(LANES);
+            address <= candidate_base;
+          end
+          else begin
+            round_point <= 10'd0;
+            read_antenna <= !read_antenna;
+            if (!read_antenna) begin
+              address <= candidate_base;
+            end
+            else if (!last_candidate) begin
+              read_candidate <= read_candidate + 6'd1;
+              candidate_base <= candidate_base + 9'd10;
+              address <= candidate_base + 9'd10;
+            end
+            else begin
+              reading <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign acc_rd_addr = address;
+  assign acc_rd_enable = {issue & read_antenna, issue & !read_antenna};
+
+  // LANE FEED
+  // Read data is in the capture registers two cycles after the address, so the bin's
+  // index and point follow it through two registers.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      feed_valid <= 1'b0;
+    end
+    else begin
+      fetch_valid <= issue;
+      feed_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    fetch_index <= bin;
+    fetch_point <= round_point;
+    fetch_antenna <= read_antenna;
+    feed_index <= fetch_index;
+    feed_point <= fetch_point;
+    feed_antenna <= fetch_antenna;
+  end
+
+  assign feed_i = feed_antenna ? acc_i1_rdata : acc_i0_rdata;
+  assign feed_q = feed_antenna ? acc_q1_rdata : acc_q0_rdata;
+
+  // LANE ENERGIES
+  // Energies come in increasing grid point, one lane at a time. The stored antenna 0 energy
+  // of a point is read two cycles before its antenna 1 energy arrives.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_select <= '0;
+      early_select <= '0;
+      select <= '0;
+    end
+    else begin
+      notice_select <= lane_early;
+      early_select <= notice_select;
+      select <= early_select;
+    end
+  end
+
+  assign energy_notice = |notice_select;
+  assign energy_coming = |early_select;
+  assign energy_valid = |select;
+
+  always_comb begin
+    energy = 32'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (select[lane])
+        energy = energy | lane_energy[32*lane +: 32];
+    end
+  end
+
+  assign grid_rd_enable = energy_notice & out_antenna;
+  assign grid_rd_addr = out_point;
+  assign pass_end = energy_valid && energy_point == 9'd511;
+  assign candidate_end = pass_end & out_antenna;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_point <= 9'd0;
+      out_antenna <= 1'b0;
+      out_candidate <= 6'd0;
+    end
+    else if (take) begin
+      out_point <= 9'd0;
+      out_antenna <= 1'b0;
+      out_candidate <= 6'd0;
+    end
+    else begin
+      if (energy_notice)
+        out_point <= out_point + 9'd1;
+      if (pass_end)
+        out_antenna <= !out_antenna;
+      if (candidate_end)
+        out_candidate <= out_candidate + 6'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (energy_notice)
+      early_point <= out_point;
+    if (energy_coming)
+      energy_point <= early_point;
+  end
+
+  // ANTENNA COMBINING
+  assign energy_sum = {1'b0, energy} + {1'b0, grid_rd_data};
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      combined_any <= 1'b0;
+    else
+      combined_any <= energy_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    combined_antenna <= out_antenna;
+    combined_point <= energy_point;
+    combined_candidate <= out_candidate;
+    combined_final <= out_candidate == candidate_limit;
+    if (!out_antenna)
+      combined_energy <= energy;
+    else if (energy_sum[32])
+      combined_energy <= 32'hffff_ffff;
+    else
+      combined_energy <= energy_sum[31:0];
+  end
+
+  assign grid_wr_enable = combined_any & !combined_antenna;
+  assign grid_wr_addr = combined_point;
+  assign grid_wr_data = combined_energy;
+
+  assign combined_valid = combined_any & combined_antenna;
+  assign combined_t = combined_point[5:0];
+  assign combined_f = combined_point[8:6] ^ 3'b100;
+  assign combined_first = combined_point == 9'd0;
+  assign combined_last = combined_point == 9'd511;
+
+endmodule
