@@ -400,8 +400,9 @@ Timing of a configuration change
 
 A configuration write reaches the ``clk`` side within about 12 ``hclk``
 cycles when no transfer is in flight, and within about twice that when one
-is. An occasion uses the configuration that the ``clk`` side holds at its
-``tuser`` beat, for its whole length, search included. Software that wants a
+is. An occasion uses the configuration that the ``clk`` side holds in the cycle
+of its ``tuser`` beat's handshake on ``s_axis``, for its whole length, search
+included, even when that beat then waits in the input buffer. Software that wants a
 new configuration to act on a given occasion must write it at least 1 us
 before that occasion's first beat and check STATUS.PENDING is 0.
 

@@ -152,8 +152,10 @@ end-of-occasion word with the error bit is queued after the reports of the
 occasions before it. When ``tuser`` caused the error, that beat starts the new
 occasion. Beats outside an occasion are dropped without error.
 
-At the ``tuser`` beat the ingest copies the received configuration into the
-configuration in use. If ``enable`` is 0 the occasion is not started and its
+The received configuration is copied with the ``tuser`` beat at its handshake on
+``s_axis``. The beat may then wait in the input buffer (see Stalls), and the copy
+becomes the configuration in use when the occasion starts, so a write made
+while the beat waits acts from the next occasion. If ``enable`` is 0 the occasion is not started and its
 beats are dropped. If ``offset + count > 48`` the occasion is refused: the
 configuration-error interrupt bit is set, an end-of-occasion word with the
 error bit is queued, and the beats are dropped.

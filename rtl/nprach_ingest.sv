@@ -106,11 +106,29 @@ module nprach_ingest (
   logic        abort_now;
   logic        take;
   logic        start;
-  logic [6:0]  cfg_limit;
+  logic [6:0]  start_limit;
   logic        refuse;
   logic        accept;
   logic        counting;
   logic        frame_error;
+
+  // CONFIGURATION AT TUSER
+  logic        start0_clk;
+  logic        start1_clk;
+  logic [54:0] received_set;
+  logic [54:0] start0_set;             // configuration when slot 0 took a tuser beat
+  logic [54:0] start1_set;
+  logic [54:0] start_set;
+  logic        start_enable;
+  logic        start_format;
+  logic [1:0]  start_input_shift;
+  logic [4:0]  start_grid_shift;
+  logic [6:0]  start_reps_m1;
+  logic [5:0]  start_offset;
+  logic [1:0]  start_count_code;
+  logic [8:0]  start_cell_id;
+  logic [15:0] start_threshold;
+  logic [5:0]  start_separation;
 
   // CONFIGURATION IN USE
   logic        config_clk;
@@ -178,6 +196,20 @@ module nprach_ingest (
     .gated_clk   (slot1_clk)
   );
 
+  nprach_clock_gate u_start0_gate (
+    .clk         (clk),
+    .enable      (push && !write_pointer && s_axis_tuser),
+    .test_enable (scan_en),
+    .gated_clk   (start0_clk)
+  );
+
+  nprach_clock_gate u_start1_gate (
+    .clk         (clk),
+    .enable      (push && write_pointer && s_axis_tuser),
+    .test_enable (scan_en),
+    .gated_clk   (start1_clk)
+  );
+
   nprach_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (start),
@@ -203,6 +235,24 @@ module nprach_ingest (
   always_ff @(posedge slot1_clk) begin
     slot1 <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
   end
+
+  // A tuser beat can wait in the buffer while the previous search reads the accumulators.
+  // It keeps the configuration of its own handshake, so a write made meanwhile acts from
+  // the next occasion.
+  assign received_set = {cfg_enable, cfg_format, cfg_input_shift, cfg_grid_shift, cfg_reps_m1,
+                         cfg_offset, cfg_count_code, cfg_cell_id, cfg_threshold, cfg_separation};
+
+  always_ff @(posedge start0_clk) begin
+    start0_set <= received_set;
+  end
+
+  always_ff @(posedge start1_clk) begin
+    start1_set <= received_set;
+  end
+
+  assign start_set = read_pointer ? start1_set : start0_set;
+  assign {start_enable, start_format, start_input_shift, start_grid_shift, start_reps_m1,
+          start_offset, start_count_code, start_cell_id, start_threshold, start_separation} = start_set;
 
   // Ready stays low after reset until the first configuration has arrived.
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -236,9 +286,9 @@ module nprach_ingest (
   assign abort_now = head_valid && in_occasion && head_tuser;
   assign take = head_valid && (head_tuser ? !in_occasion && start_ready : !(in_occasion && first_beat && outstanding[1]));
   assign start = take && head_tuser;
-  assign cfg_limit = {1'b0, cfg_offset} + 7'd12 * (7'(cfg_count_code) + 7'd1);
-  assign refuse = start && cfg_enable && cfg_limit > 7'd48;
-  assign accept = start && cfg_enable && cfg_limit <= 7'd48;
+  assign start_limit = {1'b0, start_offset} + 7'd12 * (7'(start_count_code) + 7'd1);
+  assign refuse = start && start_enable && start_limit > 7'd48;
+  assign accept = start && start_enable && start_limit <= 7'd48;
   assign counting = take && (in_occasion || accept);
   assign frame_error = counting && head_tlast != symbol_end;
 
@@ -296,22 +346,22 @@ module nprach_ingest (
 
   // CONFIGURATION IN USE
   always_ff @(posedge config_clk) begin
-    current_format <= cfg_format;
-    current_input_shift <= cfg_input_shift;
-    current_grid_shift <= cfg_grid_shift;
-    current_reps_m1 <= cfg_reps_m1;
-    current_offset <= cfg_offset;
-    current_count_code <= cfg_count_code;
-    current_cell_id <= cfg_cell_id;
-    current_threshold <= cfg_threshold;
-    current_separation <= cfg_separation;
+    current_format <= start_format;
+    current_input_shift <= start_input_shift;
+    current_grid_shift <= start_grid_shift;
+    current_reps_m1 <= start_reps_m1;
+    current_offset <= start_offset;
+    current_count_code <= start_count_code;
+    current_cell_id <= start_cell_id;
+    current_threshold <= start_threshold;
+    current_separation <= start_separation;
   end
 
   // The tuser beat is handled with the configuration that it loads.
   assign current_limit = {1'b0, current_offset} + 7'd12 * (7'(current_count_code) + 7'd1);
-  assign offset_select = start ? cfg_offset : current_offset;
-  assign limit_select = start ? cfg_limit : current_limit;
-  assign shift_select = start ? cfg_input_shift : current_input_shift;
+  assign offset_select = start ? start_offset : current_offset;
+  assign limit_select = start ? start_limit : current_limit;
+  assign shift_select = start ? start_input_shift : current_input_shift;
 
   // SUM PIPELINE
   assign in_resource = {1'b0, beat} >= {1'b0, offset_select} && {1'b0, beat} < limit_select;

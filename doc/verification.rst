@@ -1,0 +1,160 @@
+Verification
+============
+
+The top-level testbench ``nprach_tb`` (``tb/nprach_tb.sv`` with
+``tb/nprach_tb_pkg.sv`` and ``tb/nprach_tb_tests.svh``) drives ``nprach`` only
+at its ports and checks it against the NPRACH detector specification and
+interface document. It was written from those two documents and from the case
+files of the reference model, not from the RTL. It runs under Verilator 5
+(``--binary --timing``) from the repository root, once for each run below, and
+every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+How the bench works
+-------------------
+
+``clk`` runs at the period that ``+period_ns`` gives (12.5 ns). ``hclk`` runs
+at 20.03 ns, within 1% of 20 ns but with no simple ratio to ``clk``, so the
+phase between the clocks drifts through every value during a run. The bench
+drives every input on a falling edge and samples every output on the rising
+edge that uses it, which keeps it free of races on the RTL and on netlists.
+
+- **Case player.** Reads ``tests/cases/NAME.txt``, writes the ``C`` lines over
+  AHB, waits 1 us and for ``STATUS.PENDING`` = 0, and sends the beats. The
+  ``E`` words of each occasion are queued before its beats, and every word on
+  ``m_axis`` is compared with the head of the queue. A missing, extra or
+  different word fails the run, as does ``m_axis_tlast`` on any word whose
+  bit 63 is 0 or its absence on an end-of-occasion word.
+- **Interrupt bits.** Each case file is played with ``IRQ_ENABLE`` = 7 after a
+  clear of ``IRQ_STATUS``. At the end the bench expects DONE when an
+  end-of-occasion word was taken, CONFIG_ERROR when an error word came from an
+  occasion whose ``OFFSET + count`` exceeds 48, FRAME_ERROR for any other
+  error word, and ``irq`` equal to the OR of the enabled bits.
+- **Probe.** A ``tuser`` beat followed by a beat with ``tlast`` at beat 1. Two
+  configuration sets tell apart what the clk side used: set A (format 0,
+  12 subcarriers at offset 0) starts an occasion that the second beat aborts,
+  giving an error word with format 0 and FRAME_ERROR; set B (format 1,
+  offset 40) is refused, giving an error word with format 1 and CONFIG_ERROR.
+  The two mixtures give the other two pairings, and ENABLE = 0 gives nothing.
+  A probe costs about a hundred cycles, so sweeps over every cycle offset
+  are cheap.
+- **Stream checks in every run.** ``m_axis_tvalid`` never falls before its
+  word is taken and the word and ``m_axis_tlast`` never change while it
+  waits. While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are
+  low. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``irq`` low.
+  ``ahb_hreadyout`` is high and ``ahb_hresp`` low at every transfer. The
+  bench checks its own ``s_axis`` beats stay in place until taken.
+- **Resets.** Each reset pulse holds the reset low for 8 full ``hclk`` cycles,
+  the minimum of the interface document, and releases it on a falling
+  ``hclk`` edge. Assertion times are random (seeded by ``+seed``) and fall at
+  any phase of either clock.
+- **Watchdog.** Every run stops with ``BENCH FAIL`` after ``+watchdog_us``
+  (10 ms of simulated time by default), and every wait for a word, a register
+  or a beat has its own limit.
+
+Test plan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 16 14
+
+   * - Run (plusargs)
+     - What it covers
+     - Specification
+     - Passes when
+   * - ``+test=workload +case=two_ue_48``
+     - Sustained workload: 48 subcarriers, two UEs, ``m_axis_tready`` high.
+       Prints ``FIGURE search_cycles``, from the handshake of the last beat
+       to that of the end-of-occasion word.
+     - Throughput
+     - every word matches
+   * - ``+test=cases +cases=timing_sign,collision,offset36_12 +ready=1 +gaps=5``
+     - Model cases with random ``m_axis_tready`` (60% high) and random gaps
+       between beats.
+     - Grid search, Peak tracker, Hopping
+     - every word matches
+   * - ``+test=cases +cases=reps_1,no_detection,saturation +ready=2``
+     - Model cases, 0, 1 and several detections, with ``m_axis_tready`` low
+       for 2,000 to 8,000 cycles at a time during searches.
+     - Report FIFO and backpressure, End of occasion
+     - every word matches, none changes while waiting
+   * - ``+test=cases +cases=reps_128 +ready=1``
+     - 128 repetitions on 12 subcarriers, random ``m_axis_tready``.
+     - Accumulate, Bit widths
+     - every word matches
+   * - ``+test=cases +cases=clear_after_long +ready=2``
+     - A 1-repetition occasion after a strong 16-repetition one, long
+       backpressure.
+     - Accumulate (first repetition)
+     - every word matches
+   * - ``+test=b2b +cases=sustained_48``
+     - Back-to-back symbols (``tvalid`` held high) and back-to-back occasions:
+       each occasion's configuration is written while the one before it
+       streams. Prints ``FIGURE stall_cycles``, the cycles with a beat waiting
+       and ``s_axis_tready`` low.
+     - Stalls
+     - every word matches
+   * - ``+test=errors +cases=framing_error,refused_config``
+     - Refusal at the edge of the range (offset 36, 37, 0 and 1 with 12 or 48
+       subcarriers and more), ENABLE = 0, the model's framing and refusal
+       cases, and an occasion aborted while an earlier search runs.
+     - Framing, Ingest, End of occasion
+     - probe results and words match, interrupt bits as expected
+   * - ``+test=registers +seed=3``
+     - Reset values, write then read in the next transfer, back-to-back
+       transfers, unmapped addresses, read-only registers, ``ahb_hsize`` and
+       low address bits ignored, IDLE, BUSY, SEQ, ``ahb_hsel`` and
+       ``ahb_hready`` low, PARAMS, STATUS.ACTIVE over an open occasion, every
+       IRQ_ENABLE value against ``irq``, W1C,
+       ``irq`` one cycle after IRQ_STATUS, 24 W1C writes of DONE swept across
+       the arrival of the event, and 56 probes against three configuration
+       writes at consecutive transfers, one for each ``clk`` cycle offset.
+     - Registers, Where requests meet
+     - all reads as documented; the event wins a same-cycle W1C; every probe
+       sees the old set, the new set, or the set after the first write
+   * - ``+test=reset_clk +seed=11``
+     - ``rst_n`` alone in the burst, in the search, with a report waiting, in a
+       configuration transfer and at two random points, after an even and an
+       odd number of writes; the same occasion replayed without writes;
+       ``rst_n`` at each ``hclk`` cycle of a configuration and of an event
+       transfer.
+     - Clocks and resets, Crossings
+     - lost words never appear, registers and interrupt bits kept, STATUS
+       shows the core in reset, the replay matches
+   * - ``+test=reset_ahb +seed=12``
+     - ``hresetn`` alone at the same points, a write and a read whose address
+       phase is the first ``hclk`` cycle after release, a probe showing the
+       reset values in the next occasion, then the case again.
+     - Clocks and resets, Crossings
+     - the occasion in progress is complete, events set their bits after
+       release, registers at reset values
+   * - ``+test=reset_both +seed=13``
+     - Both resets together, released in either order, with the first
+       ``s_axis`` beat and the first AHB transfer in the first cycle after
+       release.
+     - Clocks and resets
+     - as from power-up; the following occasion matches
+   * - ``+test=reset_clk +seed=21 +hclk_ns=19.91 +hclk_delay_ns=7.7``
+     - ``rst_n`` alone again, with other random points and another ``hclk``
+       period and phase.
+     - Clocks and resets
+     - as for ``reset_clk``
+
+What is not covered
+-------------------
+
+- Mixtures of THRESHOLD with the other registers. The configuration sweep
+  sees FORMAT and the refusal range only, since a threshold shows only in a
+  full search and each such trial costs about 31,000 cycles. There is no
+  ``tests/cases/config_pair.txt`` yet.
+- The 7-cycle report latency. It is inside the block and is held by an
+  assertion in ``nprach_report``; the bench sees only the stream.
+- ``hresetn`` during a configuration transfer leaves the clk side with the
+  reset values after release, so the bench does not see whether the set in
+  flight was captured whole before them.
+- Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+- STATUS.PENDING is only polled, never checked to rise after a write, and the
+  delivery time of a configuration (about 12 ``hclk`` cycles) is not held to
+  a bound.
+- Repetition counts, cell identities and thresholds other than those of the
+  case files.
