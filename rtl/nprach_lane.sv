@@ -55,10 +55,14 @@ module nprach_lane (
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic signed [39:0] product_ic;
-  logic signed [39:0] product_qs;
-  logic signed [39:0] product_qc;
-  logic signed [39:0] product_is;
+  logic signed [33:0] product_ic_high;  // bin times the upper six twiddle bits
+  logic signed [33:0] product_qs_high;
+  logic signed [33:0] product_qc_high;
+  logic signed [33:0] product_is_high;
+  logic signed [33:0] product_ic_low;   // bin times the lower six bits, unsigned
+  logic signed [33:0] product_qs_low;
+  logic signed [33:0] product_qc_low;
+  logic signed [33:0] product_is_low;
 
   // SUM AND ENERGY STAGES
   logic signed [41:0] sum_i;
@@ -71,8 +75,12 @@ module nprach_lane (
   logic signed [15:0] level_i;
   logic signed [15:0] level_q;
   logic               level_valid;
-  logic [30:0]        square_i;
-  logic [30:0]        square_q;
+  logic signed [15:0] part_high_i;    // (upper byte)^2
+  logic signed [15:0] part_high_q;
+  logic signed [16:0] part_cross_i;   // upper byte times lower byte
+  logic signed [16:0] part_cross_q;
+  logic [15:0]        part_low_i;     // (lower byte)^2
+  logic [15:0]        part_low_q;
   logic               square_valid;
 
   nprach_clock_gate u_clock_gate (
@@ -147,14 +155,20 @@ module nprach_lane (
   always_ff @(posedge gated_clk) begin
     product_first <= twiddle_first;
     product_last <= twiddle_last;
-    product_ic <= twiddle_i * twiddle_cosine;
-    product_qs <= twiddle_q * twiddle_sine;
-    product_qc <= twiddle_q * twiddle_cosine;
-    product_is <= twiddle_i * twiddle_sine;
+    product_ic_high <= twiddle_i * $signed(twiddle_cosine[11:6]);
+    product_qs_high <= twiddle_q * $signed(twiddle_sine[11:6]);
+    product_qc_high <= twiddle_q * $signed(twiddle_cosine[11:6]);
+    product_is_high <= twiddle_i * $signed(twiddle_sine[11:6]);
+    product_ic_low <= twiddle_i * $signed({1'b0, twiddle_cosine[5:0]});
+    product_qs_low <= twiddle_q * $signed({1'b0, twiddle_sine[5:0]});
+    product_qc_low <= twiddle_q * $signed({1'b0, twiddle_cosine[5:0]});
+    product_is_low <= twiddle_i * $signed({1'b0, twiddle_sine[5:0]});
   end
 
   // SUM OF THE TEN BINS
   // RI = BI C + BQ S and RQ = BQ C - BI S, added into the sum of the point.
+  // Each 28 x 12 product is split at twiddle bit 6, because one full product does not
+  // fit a cycle at the slow corner; the halves are added here with the sum.
   assign sum_base_i = product_first ? 42'sd0 : sum_i;
   assign sum_base_q = product_first ? 42'sd0 : sum_q;
 
@@ -166,8 +180,10 @@ module nprach_lane (
   end
 
   always_ff @(posedge gated_clk) begin
-    sum_i <= sum_base_i + 42'(product_ic) + 42'(product_qs);
-    sum_q <= sum_base_q + 42'(product_qc) - 42'(product_is);
+    sum_i <= sum_base_i + (42'(product_ic_high) <<< 6) + 42'(product_ic_low)
+             + (42'(product_qs_high) <<< 6) + 42'(product_qs_low);
+    sum_q <= sum_base_q + (42'(product_qc_high) <<< 6) + 42'(product_qc_low)
+             - (42'(product_is_high) <<< 6) - 42'(product_is_low);
   end
 
   // SCALE AND SATURATE
@@ -203,10 +219,17 @@ module nprach_lane (
       square_valid <= level_valid;
   end
 
+  // L^2 = a^2 2^16 + 2 a b 2^8 + b^2 with a the signed upper byte and b the lower byte,
+  // so that no 16 x 16 product sits in one cycle.
   always_ff @(posedge gated_clk) begin
-    square_i <= level_i * level_i;
-    square_q <= level_q * level_q;
-    energy <= square_i + square_q;
+    part_high_i <= $signed(level_i[15:8]) * $signed(level_i[15:8]);
+    part_high_q <= $signed(level_q[15:8]) * $signed(level_q[15:8]);
+    part_cross_i <= $signed(level_i[15:8]) * $signed({1'b0, level_i[7:0]});
+    part_cross_q <= $signed(level_q[15:8]) * $signed({1'b0, level_q[7:0]});
+    part_low_i <= level_i[7:0] * level_i[7:0];
+    part_low_q <= level_q[7:0] * level_q[7:0];
+    energy <= 32'((34'(part_high_i) <<< 16) + (34'(part_cross_i) <<< 9) + 34'(part_low_i)
+                  + (34'(part_high_q) <<< 16) + (34'(part_cross_q) <<< 9) + 34'(part_low_q));
   end
 
   assign energy_early = sum_done;
