@@ -55,19 +55,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 34,
     "plusargs": [
       "+test=workload +case=two_ue_48",
       "+test=cases +cases=timing_sign,collision,offset36_12 +ready=1 +gaps=5",
       "+test=cases +cases=reps_1,no_detection,saturation +ready=2",
-      "+test=cases +cases=reps_128 +ready=1",
+      "+test=cases +cases=reps_128,config_pair +ready=1",
       "+test=cases +cases=clear_after_long +ready=2",
       "+test=b2b +cases=sustained_48",
       "+test=errors +cases=framing_error,refused_config",
       "+test=registers +seed=3",
       "+test=reset_clk +seed=11",
       "+test=reset_ahb +seed=12",
-      "+test=reset_both +seed=13"
+      "+test=reset_both +seed=13",
+      "+test=reset_clk +seed=21 +hclk_ns=19.91 +hclk_delay_ns=7.7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -163,7 +163,9 @@ Ports
 Every ``s_axis_`` and ``m_axis_`` input has an input budget of 4.4 ns and
 every output of either stream an output budget of 6.3 ns, against ``clk``.
 AHB inputs have 9 ns and AHB outputs and ``irq`` 10 ns, against ``hclk``. The
-block drives every stream and AHB output from a register.
+block drives every stream output, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``
+from a register. ``ahb_hrdata`` is selected from registers by the registered
+address of the data phase.
 
 Sample stream
 -------------

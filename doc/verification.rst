@@ -15,8 +15,9 @@ How the bench works
 ``clk`` runs at the period that ``+period_ns`` gives (12.5 ns). ``hclk`` runs
 at 20.03 ns, within 1% of 20 ns but with no simple ratio to ``clk``, so the
 phase between the clocks drifts through every value during a run. The bench
-drives every input on a falling edge and samples every output on the rising
-edge that uses it, which keeps it free of races on the RTL and on netlists.
+drives every stream and AHB input on a falling edge and samples every output
+on the rising edge that uses it, which keeps it free of races on the RTL and
+on netlists.
 
 - **Case player.** Reads ``tests/cases/NAME.txt``, writes the ``C`` lines over
   AHB, waits 1 us and for ``STATUS.PENDING`` = 0, and sends the beats. The
@@ -48,8 +49,8 @@ edge that uses it, which keeps it free of races on the RTL and on netlists.
   ``hclk`` edge. Assertion times are random (seeded by ``+seed``) and fall at
   any phase of either clock.
 - **Watchdog.** Every run stops with ``BENCH FAIL`` after ``+watchdog_us``
-  (10 ms of simulated time by default), and every wait for a word, a register
-  or a beat has its own limit.
+  (20 ms of simulated time by default; the longest run needs 9 ms), and the
+  waits for words and for STATUS bits have limits of their own.
 
 Test plan
 ---------
@@ -78,8 +79,9 @@ Test plan
        for 2,000 to 8,000 cycles at a time during searches.
      - Report FIFO and backpressure, End of occasion
      - every word matches, none changes while waiting
-   * - ``+test=cases +cases=reps_128 +ready=1``
-     - 128 repetitions on 12 subcarriers, random ``m_axis_tready``.
+   * - ``+test=cases +cases=reps_128,config_pair +ready=1``
+     - 128 repetitions on 12 subcarriers, and the two sets of ``config_pair``
+       in turn, with random ``m_axis_tready``.
      - Accumulate, Bit widths
      - every word matches
    * - ``+test=cases +cases=clear_after_long +ready=2``
@@ -107,11 +109,14 @@ Test plan
        ``ahb_hready`` low, PARAMS, STATUS.ACTIVE over an open occasion, every
        IRQ_ENABLE value against ``irq``, W1C,
        ``irq`` one cycle after IRQ_STATUS, 24 W1C writes of DONE swept across
-       the arrival of the event, and 56 probes against three configuration
-       writes at consecutive transfers, one for each ``clk`` cycle offset.
+       the arrival of the event, 56 probes against three configuration
+       writes at consecutive transfers, one for each ``clk`` cycle offset,
+       and six ``config_pair`` occasions whose second set is written as the
+       occasion starts.
      - Registers, Where requests meet
      - all reads as documented; the event wins a same-cycle W1C; every probe
-       sees the old set, the new set, or the set after the first write
+       sees the old set, the new set, or the set after the first write; each
+       ``config_pair`` occasion gives exactly one of its two word lists
    * - ``+test=reset_clk +seed=11``
      - ``rst_n`` alone in the burst, in the search, with a report waiting, in a
        configuration transfer and at two random points, after an even and an
@@ -143,10 +148,13 @@ Test plan
 What is not covered
 -------------------
 
-- Mixtures of THRESHOLD with the other registers. The configuration sweep
-  sees FORMAT and the refusal range only, since a threshold shows only in a
-  full search and each such trial costs about 31,000 cycles. There is no
-  ``tests/cases/config_pair.txt`` yet.
+- Mixtures at every cycle offset are seen through FORMAT and the refusal
+  range only. THRESHOLD, CELL_ID and SEPARATION changes are checked by six
+  full searches of ``config_pair`` at chosen offsets, since each costs about
+  42,000 cycles at 3 lanes. Those trials write the registers that both sets
+  share first, so that the changed ones travel in one transfer; they assume a
+  transfer is still in flight 6 ``hclk`` cycles after it starts.
+- No case file has exactly one report; the counts covered are 0, 2 and more.
 - The 7-cycle report latency. It is inside the block and is held by an
   assertion in ``nprach_report``; the bench sees only the stream.
 - ``hresetn`` during a configuration transfer leaves the clk side with the
