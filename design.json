@@ -62,7 +62,7 @@
       "+test=cases +cases=reps_1,no_detection,saturation +ready=2",
       "+test=cases +cases=reps_128,config_pair +ready=1",
       "+test=cases +cases=clear_after_long +ready=2",
-      "+test=b2b +cases=sustained_48",
+      "+test=b2b +cases=sustained_48 +pause_beat=1007 +pause_cycles=794",
       "+test=errors +cases=framing_error,refused_config",
       "+test=registers +seed=3",
       "+test=reset_clk +seed=11",

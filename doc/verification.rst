@@ -48,6 +48,11 @@ on netlists.
   the minimum of the interface document, and releases it on a falling
   ``hclk`` edge. Assertion times are random (seeded by ``+seed``) and fall at
   any phase of either clock.
+- **Pause.** With ``+pause_beat=N`` the stream of every occasion stops
+  after its beat ``N``. ``s_axis_tvalid`` is then low for P + 1 cycles,
+  where P is ``+pause_cycles`` plus the occasion's index in its case mod 4,
+  so that four occasions of one case meet the ingest at four consecutive
+  phases.
 - **Watchdog.** Every run stops with ``BENCH FAIL`` after ``+watchdog_us``
   (20 ms of simulated time by default; the longest run needs 9 ms), and the
   waits for words and for STATUS bits have limits of their own.
@@ -89,11 +94,12 @@ Test plan
        backpressure.
      - Accumulate (first repetition)
      - every word matches
-   * - ``+test=b2b +cases=sustained_48``
+   * - ``+test=b2b +cases=sustained_48 +pause_beat=1007 +pause_cycles=794``
      - Back-to-back symbols (``tvalid`` held high) and back-to-back occasions:
        each occasion's configuration is written while the one before it
-       streams. Prints ``FIGURE stall_cycles``, the cycles with a beat waiting
-       and ``s_axis_tready`` low.
+       streams. One pause after the first symbol of repetition 1 (see
+       Mutant survivors). Prints ``FIGURE stall_cycles``, the cycles with a
+       beat waiting and ``s_axis_tready`` low.
      - Stalls
      - every word matches
    * - ``+test=errors +cases=framing_error,refused_config``
@@ -144,6 +150,56 @@ Test plan
        period and phase.
      - Clocks and resets
      - as for ``reset_clk``
+
+Mutant survivors
+----------------
+
+A mutant draw left four survivors. We answered the first with a test and
+found by reading the RTL that the other three cannot change any port.
+
+- ``nprach_gather`` line 146, the first three terms of ``rep_read_done``
+  inverted. The pulse then fires in every cycle of the last candidate except
+  its final read grant, so the ingest's count of repetitions not yet
+  gathered (2 bits) drops by 17 + s instead of 1, where s is the number of
+  cycles in which the last candidate's reads were refused for in-place sums.
+  The two agree modulo 4 only when s is a multiple of 4. With pure back-to-
+  back symbols at 48 subcarriers the gather reads about 12 candidates a
+  repetition, so the last candidate of every repetition is read while rule 1
+  holds the stream and s = 0. The count then ends right. The waiting beat is
+  released a few cycles early, but the first write that reaches a word of
+  the last candidate (subcarriers 36 to 47) comes at least 36 cycles after
+  it. The b2b run now pauses after the first symbol of repetition 1 for 795
+  to 798 cycles (one length per occasion). The gather finishes repetition 0
+  just as symbols 1 to 4 come back, its last reads wait 185 to 188 cycles,
+  and the count is left one or two low in two of the four occasions.
+  Repetition 3 then overwrites repetition 1 while it is gathered, and the
+  words differ. With the mutant applied by hand, the run fails in occasion
+  0, whose reports are missing or carry other energies. The pause length
+  follows from the gather's time of about 18 cycles a candidate, and a
+  change of that time moves the window of 17 cycles in which the test works.
+- ``nprach_ingest`` line 385, ``p3_write`` without reset. The ingest's clock
+  gate is open in reset, because ``tready`` is reset low, so ``p3_write``
+  takes the reset ``p2_write`` at the first ``clk`` edge. The only effect is
+  one group memory write at that edge, of a word of the occasion that the reset stopped.
+  Port 1 is idle in reset, so no read meets it. Every group memory word that
+  an occasion reads (an in-place sum or a gather read) was written by symbol
+  0 of the same group and repetition parity of that occasion, so the stray
+  word is never read.
+- ``nprach_hop`` line 109, bit 1 of the next state in IDLE stuck at 1. IDLE
+  then always goes to GROUP, but the unit's clock gate is closed in IDLE
+  unless ``advance`` or ``pending`` is high. The only change is that a hop
+  requested in IDLE starts one cycle early. The chips are used in the same
+  order, so every hop value is the same. It is ready one cycle sooner, and
+  the gather takes it only after it has gathered the whole repetition, at
+  least 12 candidates of about 18 cycles later.
+- ``nprach_lane`` line 202, ``level_valid`` of lane 0 stuck at 1. It feeds
+  only the lane's clock gate enable and ``square_valid``, which feeds only
+  the same enable. The mutant adds clock edges only in cycles in which no
+  bin is in the lane. The energy is taken by the search three cycles after
+  ``energy_early``, and the enable holds in those cycles anyway, so the
+  extra edges come after it is taken. Every data register is written again
+  before its next use, and the sum restarts at bin 0. Only the lane's clock
+  activity changes.
 
 What is not covered
 -------------------

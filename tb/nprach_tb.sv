@@ -12,6 +12,8 @@ module nprach_tb;
   real hclk_delay = 3.3;
   real watchdog_us = 20000.0;
   int gap_percent = 0;
+  int pause_beat = -1;                // beat of each occasion after which the stream pauses
+  int pause_cycles = 0;
   int ready_mode = 0;                 // 0 high, 1 random, 2 long stalls, 3 held by the test
   int lanes = 4;
 
@@ -574,6 +576,10 @@ module nprach_tb;
         break;
       if (index == first + count - 1)
         last_beat_at[serial] = $realtime;
+      if (index - first == pause_beat) begin
+        stream_idle();
+        repeat (pause_cycles + occasion % 4) @(negedge clk);
+      end
     end
     if (!keep_valid || stream_abort)
       stream_idle();
@@ -796,6 +802,8 @@ module nprach_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("ready=%d", ready_mode));
+    void'($value$plusargs("pause_beat=%d", pause_beat));
+    void'($value$plusargs("pause_cycles=%d", pause_cycles));
     void'($value$plusargs("case_folder=%s", case_folder));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
