@@ -34,14 +34,14 @@ floorplan: synth
 	$(ORFS_BASE) floorplan
 
 place: floorplan
-	$(ORFS_BASE) 3_3_place_gp
+	$(ORFS_BASE) 3_5_place_dp
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) place-report
 
 floorplan-strip: synth
 	$(ORFS_STRIP) floorplan
 
 place-strip: floorplan-strip
-	$(ORFS_STRIP) 3_3_place_gp
+	$(ORFS_STRIP) 3_5_place_dp
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) place-report-strip
 
 PLACE_REPORT = QT_QPA_PLATFORM=offscreen \
@@ -58,9 +58,10 @@ place-report-strip:
 
 check-floorplan:
 	cd $(NPRACH_ROOT) && openroad -python -exit -no_splash scripts/check_floorplan.py \
-	  --config flow/nprach.mk --odb $(BASE_RESULTS)/3_3_place_gp.odb \
-	  --outline $(FLOW_BUILD)/reports/sky130hd/nprach/base/outline.json --global-placement
+	  --config flow/nprach.mk --odb $(BASE_RESULTS)/3_5_place_dp.odb \
+	  --outline $(FLOW_BUILD)/reports/sky130hd/nprach/base/outline.json
 	cd $(NPRACH_ROOT) && openroad -python -exit -no_splash scripts/check_floorplan.py \
-	  --config flow/nprach_strip.mk --odb $(STRIP_RESULTS)/3_3_place_gp.odb \
+	  --config flow/nprach_strip.mk --odb $(STRIP_RESULTS)/3_5_place_dp.odb \
 	  --outline $(FLOW_BUILD)/reports/sky130hd/nprach/strip/outline.json \
-	  --reference $(BASE_RESULTS)/3_3_place_gp.odb --global-placement
+	  --reference $(BASE_RESULTS)/3_5_place_dp.odb
+

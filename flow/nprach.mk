@@ -49,6 +49,13 @@ export NPRACH_REGION_DENSITY_MAX = 70
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Routability mode inflated the cells by 61% and packed them to a density of 0.96
+# (run place-4), which stretched the lanes' product logic over the band; routing
+# congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+# improve_placement stops with "bad optional access" in its vertical swaps on this
+# design, so detailed placement runs without it.
+export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(NPRACH_ROOT)/flow/scan_stitch.tcl
 export NPRACH_SCAN_CHAINS = 4
 
