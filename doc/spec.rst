@@ -356,12 +356,18 @@ with one end-of-occasion word, which carries ``m_axis_tlast``. It holds the
 occasion's report count and format, and an error bit for an aborted or refused
 occasion (which has no reports).
 
-Throughput
-----------
+Size and throughput
+-------------------
 
-With 48 subcarriers an occasion's search takes 48 x 2 x 1,280 = 122,880
-cycles (1.54 ms) at 4 lanes, 164,160 at 3 and 98,880 at 5, within the MAC's
-2.5 ms (200,000 cycles). The last repetition's gather and accumulate add about
+``LANES`` is 3. The first synthesis, at 4 lanes, gave 121,690 cells where the
+plan had estimated 38,000: a lane is about 14,000 cells in the flow's mapping,
+not 6,000, and the gather about 7,300. Three lanes, the least accepted, come
+nearest the estimate, at 99,240 cells and 528,000 um2 of cell area (record
+``runs/first_synthesis.rst``).
+
+With 48 subcarriers an occasion's search takes 48 x 2 x 171 x 10 = 164,160
+cycles (2.05 ms) at 3 lanes, within the MAC's 2.5 ms (200,000 cycles); 4 lanes
+would take 122,880 and 5 lanes 98,880. The last repetition's gather and accumulate add about
 48 x 18 cycles ahead of it. The bench prints ``FIGURE search_cycles N``,
 counted from the handshake of an occasion's last input beat to the handshake
 of its end-of-occasion word, with ``m_axis_tready`` held high, on a
@@ -498,7 +504,16 @@ Floorplan
 
 The outline is a strip about four times as long as it is tall. Its size is set
 from the synthesized cell area so that standard cells fill 41% of the area
-that macros and their halos leave free. The SRAMs are too long for one row in
+that macros and their halos leave free. The length is fixed by the macro row:
+seven turned SRAMs of 416.54 um and the channels (west end 100, 40 between the
+group memories, 200 for the gather, 60 between the others, east end 124) give
+3,620.20 um. The macros, their halos and the south channel take
+2,179,077 um2. With 556,814 um2 of cells (the synthesized 528,143 plus the
+growth of scan flops) the height is
+(556,814 / 0.41 + 2,179,077) / 3,620.20 = 979.2 um in whole rows, an aspect
+of 3.7. The revised outline removes a strip of one eighth of the free area,
+1,365,823 / 8 / 3,620.20 = 47.2 um, rounded up to 18 rows (48.96 um), from the
+north edge, and the cells then fill 46.8% of what is left. The SRAMs are too long for one row in
 their normal orientation (7 x 683 um) and too tall for two rows, so they stand
 in one row turned by 90 degrees (416.5 um wide, 683.1 um tall), 20 um above
 the south core edge, in data-flow order from west to east. Logic sits in a

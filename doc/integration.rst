@@ -1,0 +1,82 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``nprach`` between the uplink
+data demodulator (north) and the downlink encoder (south). Ports, registers and
+word formats are in the NPRACH detector interface document.
+
+Clocks and resets
+-----------------
+
+- ``clk`` (80 MHz) and ``hclk`` (50 MHz) are asynchronous. Every crossing
+  inside the block is a synchronized handshake, so the chip's constraints need
+  no relation between them.
+- ``rst_n`` may be asserted at any time. It is released inside the block
+  through a two-flop synchronizer on ``clk``.
+- ``hresetn`` resets the AHB target directly and must be released
+  synchronously to ``hclk``, as AHB-Lite requires. Its release is timed as
+  recovery and removal against the AHB input budget of 9 ns.
+- Each reset must be low for at least 8 ``hclk`` cycles with both clocks
+  running.
+- In scan shift, ``clk`` and ``hclk`` run at 40 ns in phase, ``scan_en`` and
+  ``test_mode`` are 1. There are four chains on ``scan_in[3:0]`` and
+  ``scan_out[3:0]``; the chain that holds the ``hclk`` flops ends behind a
+  lockup latch.
+
+Software sequence
+-----------------
+
+1. After both resets, wait for STATUS.CONFIGURED.
+2. Write REPETITIONS, SUBCARRIERS, CELL_ID, THRESHOLD, SEPARATION and CTRL
+   (with ENABLE last or in the same write), then wait for STATUS.PENDING = 0.
+3. The next ``tuser`` beat starts an occasion with that set. Changes made
+   later act from the following occasion.
+4. Take every word on ``m_axis``. Each occasion ends with one end-of-occasion
+   word with ``m_axis_tlast``; IRQ_STATUS.DONE is set when it is taken.
+
+The threshold applies to the mean energy of the candidate's whole grid, which
+includes the signal itself, so a single UE reaches at most about 9 times the
+mean with many repetitions and 6 times with one repetition. A threshold near
+5.0 suits one repetition. GRID_SHIFT should keep a strong peak's lane sum
+below 2^15 after the shift; a shift that is too small saturates the lane sums
+and flattens the peaks.
+
+Known limits of the detection
+-----------------------------
+
+The second review found three weaknesses that the design does not yet fix.
+They are listed as open items in signoff/pending:
+
+- a single strong UE also reports its grid sidelobe near ``(t + 27, f + 4)``
+  as a rank-1 report;
+- two UEs on one candidate add a cross term between them, and the mean
+  includes both signals, so two equal colliding UEs are not both reported;
+- the one-pass tracker does not reconsider a point that was too close to an
+  earlier best.
+
+A receiver that acts on rank-1 reports should check them against the rank-0
+report of the same candidate until these are fixed.
+
+Physical view
+-------------
+
+- Outline, pins and macro positions are set by the flow from the synthesized
+  area; the NPRACH detector specification derives them. Stream pins are on
+  met3 at the middle of the west and east edges, AHB and ``irq`` on met2 at
+  mid-length of the north edge, clocks, resets and scan on met2 at the mouths
+  of the middle channels on the south edge.
+- Signals route on met1 to met4. The block's met5 straps run across the whole
+  block at 27.2 um pitch, 13.6 um offset, 1.6 um wide, on the chip's grid, and
+  end at the west and east edges, where the chip's straps must continue. The
+  supply nets are VDD and VSS.
+- The seven SRAMs have a typical timing view only. The block's timing at the
+  slow and fast corners derates them by 10%, and figures that rest on that
+  view are estimates.
+
+Hand-off views
+--------------
+
+For each outline the block is delivered as GDS, a LEF abstract, a Liberty
+timing model for each corner, the netlist, SPEF and SDC for each mode, and the
+pin placement. The views are not built yet: the layout has reached detailed
+placement (see the README for what is closed and open).
