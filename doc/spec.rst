@@ -362,8 +362,8 @@ Size and throughput
 ``LANES`` is 3. The first synthesis, at 4 lanes, gave 121,690 cells where the
 plan had estimated 38,000: a lane is about 14,000 cells in the flow's mapping,
 not 6,000, and the gather about 7,300. Three lanes, the least accepted, come
-nearest the estimate, at 99,240 cells and 528,000 um2 of cell area (record
-``runs/first_synthesis.rst``).
+nearest the estimate, at 99,240 cells and 528,000 um2 of cell area (run record
+First synthesis and the choice of LANES).
 
 With 48 subcarriers an occasion's search takes 48 x 2 x 171 x 10 = 164,160
 cycles (2.05 ms) at 3 lanes, within the MAC's 2.5 ms (200,000 cycles); 4 lanes

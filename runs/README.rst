@@ -112,8 +112,10 @@ have not been measured. Area is the synthesized cell area without macros.
      - 99,240
      - 528,333
 
-Records: ``outline_trial.rst``, ``sram_power_grid.rst``,
-``first_synthesis.rst``, ``placement_timing.rst``, ``legalization.rst``.
+The records beside this table are Outline trial through global placement,
+SRAM power grid in the turned orientation, First synthesis and the choice of
+LANES, Placement timing at the slow corner, and Legalization and routability
+mode.
 
 place-5
 -------

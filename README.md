@@ -33,11 +33,11 @@ outlines; clock tree, routing, GDS and the full sign-off have not been run.
 | Port budgets, derates, exceptions | locked limits | early sign-off PASS (lock, sdc, constrained, exceptions, taps) | place-3, f1c61f0 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (doc/verification.rst) | b36bb0b |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (Verification, Mutant survivors) | b36bb0b |
 | Bench | every run passes | 12 of 12 runs pass | b36bb0b |
 
 The model's four detection-quality tests fail and are listed in
-`signoff/pending` (second review S1, S2, S6 in `doc/design_review.rst`).
+`signoff/pending` (Design review, Second review, S1, S2 and S6).
 
 ## What is closed and what is open
 
