@@ -147,7 +147,9 @@ Second review
      - The held copy has no reset; ``hresetn`` clears only the handshake, and
        the reset values are loaded and sent after release once the
        acknowledge is low.
-     - Bench ``hresetn`` in mid-handshake; unit simulation of each phase.
+     - Bench ``hresetn`` runs at seeded points of the configuration
+       handshake; the bench cannot see a mixture that the reset values then
+       overwrite (Verification, What is not covered).
    * - S5
      - After ``rst_n`` alone, a ``tuser`` beat in the first cycles after
        release starts an occasion on the reset configuration.
