@@ -6,6 +6,8 @@ it and had only the requirements and the plan. A second review of the plan
 followed later. Each row below is a fault that was shown with a concrete case,
 the fix taken, and the test or run that covers it. Rows marked open are
 listed in signoff/pending or in the verification document with their reason.
+Of the covering runs, gate simulation, sign-off slack and global routing have
+not been run yet; the bench, model and placement items have.
 
 First review
 ------------
