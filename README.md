@@ -30,7 +30,7 @@ outlines; clock tree, routing, GDS and the full sign-off have not been run.
 | clk setup at ss, placed | 0 ns (goal at placement -0.63 ns) | -1.32 ns base, -1.04 ns revised | place-5, 1c8aa16 |
 | hclk setup at ss, placed | 0 ns | +5.28 ns base, +4.47 ns revised | place-5, 1c8aa16 |
 | Hold at ff, uncertainty 50 ps | 0 ns | not run | |
-| Port budgets, derates, exceptions | locked limits | early sign-off PASS (lock, sdc, constrained, exceptions, taps) | place-3, f1c61f0 |
+| Port budgets, derates, exceptions | locked limits | early sign-off PASS (lock, sdc, constrained, exceptions, taps) | place-5 database in a clean-clone run of .ci/run, d4e205a |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (Verification, Mutant survivors) | b36bb0b |
