@@ -8,10 +8,14 @@ set_clock_uncertainty -setup 0.5 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
 
 # MODE
-# Functional mode: the reset bypass is off
-set_case_analysis 0 [get_ports test_mode]
-# Functional mode: the scan muxes and the clock gates' test enables are off
-set_case_analysis 0 [get_ports scan_en]
+# The flow reads this file with nprach_test_free set, so that the test inputs
+# stay free and shift paths get hold repair too.
+if {![info exists ::nprach_test_free]} {
+  # Functional mode: the reset bypass is off
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: the scan muxes and the clock gates' test enables are off
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]

@@ -21,7 +21,8 @@ ORFS_STRIP = $(ORFS) DESIGN_CONFIG=$(NPRACH_ROOT)/flow/nprach_strip.mk
 BASE_RESULTS = $(FLOW_BUILD)/results/sky130hd/nprach/base
 STRIP_RESULTS = $(FLOW_BUILD)/results/sky130hd/nprach/strip
 
-.PHONY: sram-views synth floorplan place floorplan-strip place-strip check-floorplan place-report place-report-strip
+.PHONY: sram-views synth floorplan place floorplan-strip place-strip check-floorplan place-report place-report-strip \
+  gds gds-strip steps steps-strip
 
 sram-views: $(NPRACH_VIEWS)/$(SRAM_MACRO)_slow.lib
 $(NPRACH_VIEWS)/$(SRAM_MACRO)_slow.lib: $(NPRACH_ROOT)/flow/sram_views.py
@@ -43,6 +44,19 @@ floorplan-strip: synth
 place-strip: floorplan-strip
 	$(ORFS_STRIP) 3_5_place_dp
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) place-report-strip
+
+gds: place
+	$(ORFS_BASE) finish
+
+gds-strip: place-strip
+	$(ORFS_STRIP) finish
+
+# Restart from a stage: make steps STEPS="do-4_1_cts do-4_cts"
+steps: sram-views
+	$(ORFS_BASE) $(STEPS)
+
+steps-strip: sram-views
+	$(ORFS_STRIP) $(STEPS)
 
 PLACE_REPORT = QT_QPA_PLATFORM=offscreen \
   SDC=$(NPRACH_ROOT)/constraints/nprach_func.sdc \

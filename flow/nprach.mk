@@ -59,9 +59,28 @@ export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(NPRACH_ROOT)/flow/scan_stitch.tcl
 export NPRACH_SCAN_CHAINS = 4
 
+export PRE_DETAIL_PLACE_TCL = $(NPRACH_ROOT)/flow/conb_padding.tcl
+
+# CLOCK TREE
+# The constraints are read again after the tree, with the test inputs free so
+# that shift paths get hold repair too.
+export NPRACH_FLOW_SDC = $(NPRACH_ROOT)/constraints/nprach_flow.sdc
+export PRE_CTS_TCL = $(NPRACH_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(NPRACH_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+export SKIP_REPORT_METRICS = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
+# Antennas are repaired by the hook above, with a ratio margin.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # RUN OPTIONS
 export NPRACH_CELL_AREA_UM2 ?=
