@@ -55,15 +55,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 34,
+    "seconds": 36,
     "plusargs": [
       "+test=workload +case=two_ue_48",
       "+test=cases +cases=timing_sign,collision,offset36_12 +ready=1 +gaps=5",
-      "+test=cases +cases=reps_1,no_detection,saturation +ready=2",
-      "+test=cases +cases=reps_128,config_pair +ready=1",
+      "+test=cases +cases=reps_1,no_detection,saturation,fifo_full +ready=2 +hold=fifo_full",
+      "+test=cases +cases=reps_128,config_pair,product_corner +ready=1",
       "+test=cases +cases=clear_after_long +ready=2",
       "+test=b2b +cases=sustained_48 +pause_beat=1007 +pause_cycles=794",
-      "+test=errors +cases=framing_error,refused_config",
+      "+test=errors +cases=framing_error,refused_config,framing_odd",
       "+test=registers +seed=3",
       "+test=reset_clk +seed=11",
       "+test=reset_ahb +seed=12",

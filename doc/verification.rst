@@ -53,6 +53,11 @@ on netlists.
   where P is ``+pause_cycles`` plus the occasion's index in its case mod 4,
   so that four occasions of one case meet the ingest at four consecutive
   phases.
+- **Held words.** With ``+hold=NAME`` the case NAME is played with
+  ``m_axis_tready`` low from its first occasion until the search of its last
+  occasion has had time to end. Every word of the case must then leave within
+  8 cycles of ``m_axis_tready`` rising, which only a full FIFO of four words
+  allows.
 - **Watchdog.** Every run stops with ``BENCH FAIL`` after ``+watchdog_us``
   (20 ms of simulated time by default; the longest run needs 9 ms), and the
   waits for words and for STATUS bits have limits of their own.
@@ -79,14 +84,17 @@ Test plan
        between beats.
      - Grid search, Peak tracker, Hopping
      - every word matches
-   * - ``+test=cases +cases=reps_1,no_detection,saturation +ready=2``
+   * - ``+test=cases +cases=reps_1,no_detection,saturation,fifo_full +ready=2 +hold=fifo_full``
      - Model cases, 0, 1 and several detections, with ``m_axis_tready`` low
-       for 2,000 to 8,000 cycles at a time during searches.
+       for 2,000 to 8,000 cycles at a time during searches. ``fifo_full`` is
+       held, so its four words fill the report FIFO.
      - Report FIFO and backpressure, End of occasion
      - every word matches, none changes while waiting
-   * - ``+test=cases +cases=reps_128,config_pair +ready=1``
-     - 128 repetitions on 12 subcarriers, and the two sets of ``config_pair``
-       in turn, with random ``m_axis_tready``.
+   * - ``+test=cases +cases=reps_128,config_pair,product_corner +ready=1``
+     - 128 repetitions on 12 subcarriers, the two sets of ``config_pair``
+       in turn, and ``product_corner``, whose group values of
+       (-32768, -32768) give the one conjugate product of 2^31, with random
+       ``m_axis_tready``.
      - Accumulate, Bit widths
      - every word matches
    * - ``+test=cases +cases=clear_after_long +ready=2``
@@ -102,10 +110,12 @@ Test plan
        beat waiting and ``s_axis_tready`` low.
      - Stalls
      - every word matches
-   * - ``+test=errors +cases=framing_error,refused_config``
+   * - ``+test=errors +cases=framing_error,refused_config,framing_odd``
      - Refusal at the edge of the range (offset 36, 37, 0 and 1 with 12 or 48
        subcarriers and more), ENABLE = 0, the model's framing and refusal
-       cases, and an occasion aborted while an earlier search runs.
+       cases, ``tuser`` beats after an odd number of beats (``framing_odd``,
+       so that they reach the second place of the input buffer), and an
+       occasion aborted while an earlier search runs.
      - Framing, Ingest, End of occasion
      - probe results and words match, interrupt bits as expected
    * - ``+test=registers +seed=3``
@@ -200,6 +210,74 @@ found by reading the RTL that the other three cannot change any port.
   extra edges come after it is taken. Every data register is written again
   before its next use, and the sum restarts at bin 0. Only the lane's clock
   activity changes.
+
+Code coverage
+-------------
+
+``signoff run signoff/nprach.toml --only coverage`` builds the bench with
+Verilator line coverage (``--coverage-line``) and runs the twelve runs. The
+branches are both arms of every ``if`` and ``?:`` and every ``case`` item.
+Instances of one module count once, and 7 points in constant functions or in
+code that constants switch off are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Bench
+     - Lines
+     - Branches
+     - Not reached
+   * - Before ``framing_odd``, ``product_corner`` and ``fifo_full``
+     - 99.7%
+     - 99.7%
+     - ``nprach_ingest`` lines 249 and 250, ``nprach_reset_sync`` line 22
+   * - With them
+     - 100%
+     - 99.7%
+     - ``nprach_reset_sync`` line 22
+
+The branch left is the scan bypass of the reset synchronizer, which acts only
+while ``test_mode`` is 1. Every block of the earlier case files has an even
+number of beats and a probe has two, so no ``tuser`` beat reached the second
+place of the input buffer and the configuration captured there was never
+used. ``framing_odd`` puts four ``tuser`` beats there.
+
+Expression and toggle coverage (``--coverage-expr``, ``--coverage-toggle``)
+showed three more gaps that line coverage cannot show:
+
+- No run gave all four multiplier operands of -32768, the one case in which
+  the gather clears the sign of the product (``product_corner``).
+- The fourth place of the report FIFO was never written (``fifo_full``).
+- The low byte of THRESHOLD was 0x00 or 0x80 in every search, so the low half
+  of the threshold product was never tested. ``fifo_full`` uses 0x047F, with
+  one noise-only candidate at 4.475 times its mean energy just below it, and
+  0x8000.
+
+We applied five faults by hand to copies of the RTL. Each passes all twelve
+runs of the earlier bench and fails one of the runs that now play the new
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failing run and first error
+   * - ``nprach_ingest``: a ``tuser`` in the second place takes the
+       configuration captured in the first
+     - ``errors``: occasion 10 gives an end-of-occasion word in place of its
+       first report
+   * - ``nprach_gather``: the sign of the product kept at the corner
+     - ``reps_128,config_pair,product_corner``: candidate 9 reported at
+       (35, -4) in place of (0, 0)
+   * - ``nprach_search``: the antenna 1 pass waits for four free places
+     - ``fifo_full``: 3 of 4 held words missing 8 cycles after
+       ``m_axis_tready`` rose
+   * - ``nprach_report``: the fourth place never written
+     - ``fifo_full``: the end-of-occasion word replaced by an all-zero word
+   * - ``nprach_peak``: only bit 7 of the threshold's low byte used
+     - ``fifo_full``: candidate 0 reported at (35, -2) ahead of candidate 11
 
 What is not covered
 -------------------

@@ -408,6 +408,122 @@ def case_config_pair():
     return description, [Block(first, beats_of(samples)), Block(second, beats_of(samples))], check
 
 
+def case_framing_odd():
+    short = model.Config(enable=1, format=1, repetitions=1, offset=0, count=48, cell_id=11, input_shift=1)
+    short_beats = beats_of(synthesize(short, [], 500, np.random.default_rng(60)))[:21]
+    short_beats[20] = short_beats[20]._replace(tlast=1)
+
+    first = model.Config(enable=1, repetitions=2, offset=36, count=12, cell_id=200, input_shift=1,
+                         threshold=0x0480, separation=7)
+    first_ues = [Ue(6, 41, 2, 3000)]
+    first, first_samples = fitted(first, first_ues, 600, seed=61)
+
+    refused = model.Config(enable=1, format=1, repetitions=1, offset=25, count=24, cell_id=3)
+    refused_beats = beats_of(synthesize(refused, [], 500, np.random.default_rng(62)))
+
+    cut = model.Config(enable=1, repetitions=2, offset=0, count=24, cell_id=400, input_shift=2,
+                       threshold=0x0700)
+    cut, cut_samples = fitted(cut, [Ue(15, 30, 0, 3000)], 500, seed=63)
+
+    last = model.Config(enable=1, format=1, repetitions=1, offset=12, count=36, cell_id=77, input_shift=2,
+                        threshold=0x0500, separation=10)
+    last_ues = [Ue(20, 12, -3, 4000)]
+    last, last_samples = fitted(last, last_ues, 400, seed=64)
+
+    description = """
+    An odd number of beats before a tuser, so that the tuser beats that follow reach the other
+    place of the two-beat input buffer. Every block has its own configuration.
+    1. tlast on beat 20 of the first symbol: aborted after 21 beats, error word with format 1.
+    2. Good occasion, 12 subcarriers at offset 36, 2 repetitions, UE on candidate 6 at (41, +2).
+    3. Refused occasion (offset 25 + 24 subcarriers > 48, format 1), its beats dropped.
+    4. Occasion of 24 subcarriers aborted after 1,440 beats by the tuser of block 5.
+    5. Good occasion, 36 subcarriers at offset 12, format 1, UE on candidate 20 at (12, -3).
+    """
+    blocks = [
+        Block(short, short_beats),
+        Block(first, beats_of(first_samples)),
+        Block(refused, refused_beats),
+        Block(cut, beats_of(cut_samples)[:1440]),
+        Block(last, beats_of(last_samples)),
+    ]
+
+    def check(words):
+        ends = [word for word in words if word >> 63]
+        assert ends[0] == model.end_word(1, 1, 0) and ends[2] == model.end_word(1, 1, 0)
+        assert ends[3] == model.end_word(1, 0, 0)
+        assert [word >> 62 & 1 for word in ends] == [1, 0, 1, 1, 0]
+        first_end = words.index(ends[1])
+        expect_ues(words[1:first_end], first_ues)
+        expect_ues(words[first_end + 3:], last_ues)
+
+    return description, blocks, check
+
+
+def case_product_corner():
+    base = model.Config(enable=1, repetitions=2, offset=24, count=12, cell_id=150, input_shift=0,
+                        threshold=0x0500)
+    ues = [Ue(3, 25, 1, 1500)]
+    samples = synthesize(base, ues, 300, np.random.default_rng(70))
+
+    # Candidate 9 gets group values of (-32768, -32768) in repetition 0 and (-32768, -32767) in
+    # repetition 1. Q there sums 4 x -6553 - 6555 = -32767, one above the corner, without saturating.
+    tones = model.absolute_tones(base, 9)
+    for group in range(model.GROUPS):
+        samples[0, group, :, tones[0][group], :] = -32768
+        samples[1, group, :, tones[1][group], :] = -32768
+        samples[1, group, :, tones[1][group], 1::2] = -6553
+        samples[1, group, 4, tones[1][group], 1::2] = -6555
+    config = replace(base, grid_shift=fit_grid_shift(base, samples))
+
+    values = model.ingest(samples, config.input_shift)
+    assert all((values[0, group, tones[0][group]] == -32768).all() for group in range(model.GROUPS))
+    assert all((values[1, group, tones[1][group], 1::2] == -32767).all() for group in range(model.GROUPS))
+
+    description = """
+    Conjugate products at the corner of the signed multipliers. On the tones of candidate 9 both
+    antennas give (-32768, -32768) in all four groups of repetition 0, so each of its products
+    there has PI = 2^31 before the shift, and (-32768, -32767) in repetition 1, just off the
+    corner. Both repetitions add in phase at (0, 0), so a wrong sign at the corner moves the
+    peak. 12 subcarriers at offset 24, UE on candidate 3 at (25, +1), threshold 5.0.
+    """
+
+    def check(words):
+        expect_found(words, 9, 0, 0, rank=0)
+        expect_ues(words, ues)
+
+    return description, single(config, samples), check
+
+
+def case_fifo_full():
+    high = model.Config(enable=1, repetitions=1, offset=24, count=12, cell_id=35, threshold=0x8000)
+    high, high_samples = fitted(high, [Ue(2, 14, 3, 4000)], 300, seed=80)
+
+    last = model.Config(enable=1, repetitions=4, offset=0, count=12, cell_id=260, input_shift=1,
+                        threshold=0x047F, separation=17)
+    last, last_samples = fitted(last, [Ue(11, 52, -2, 3000)], 600, seed=81)
+
+    description = """
+    Four words in the report FIFO. The bench holds m_axis_tready low until the second search is over.
+    1. One repetition, threshold 128.0: the UE on candidate 2 at (14, +3) stays below it, and the
+       end-of-occasion word waits in the output register.
+    2. Four repetitions, threshold 0x047F, separation 17, a UE on candidate 11 only, the last one.
+       Its two reports and the end-of-occasion word fill the three places behind the first word.
+       Candidate 2 reaches 4.475 times its mean energy, just under the threshold of 4.496, so
+       0x0477 would report it and 0x0400 three candidates. With separation 1 the second report
+       would be at (51, -2).
+    """
+    blocks = [Block(high, beats_of(high_samples)), Block(last, beats_of(last_samples))]
+
+    def check(words):
+        assert words[0] == model.end_word(0, 0, 0)
+        assert [model.decode_word(word).get("candidate") for word in words[1:3]] == [11, 11]
+        expect_found(words, 11, 52, -2, rank=0)
+        expect_found(words, 11, 25, 2, rank=1)
+        assert words[3:] == [model.end_word(0, 0, 2)]
+
+    return description, blocks, check
+
+
 CASES = {
     "two_ue_48": case_two_ue_48,
     "collision": case_collision,
@@ -422,6 +538,9 @@ CASES = {
     "sustained_48": case_sustained,
     "saturation": case_saturation,
     "config_pair": case_config_pair,
+    "framing_odd": case_framing_odd,
+    "product_corner": case_product_corner,
+    "fifo_full": case_fifo_full,
 }
 
 

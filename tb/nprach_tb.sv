@@ -15,6 +15,7 @@ module nprach_tb;
   int pause_beat = -1;                // beat of each occasion after which the stream pauses
   int pause_cycles = 0;
   int ready_mode = 0;                 // 0 high, 1 random, 2 long stalls, 3 held by the test
+  string hold_case = "";              // case played with m_axis_tready low until its last search ends
   int lanes = 4;
 
   // CLOCKS AND RESETS
@@ -608,6 +609,25 @@ module nprach_tb;
     return 48 * 2 * ((512 + lanes - 1) / lanes) * 10 + 20000;
   endfunction
 
+  // Search of the configured subcarrier count, from the last beat to the end-of-occasion word.
+  function automatic int search_cycles();
+    return 12 * (int'(shadow[2][9:8]) + 1) * 2 * ((512 + lanes - 1) / lanes) * 10 + 2000;
+  endfunction
+
+  // With m_axis_tready low from the first occasion of the case, the last search leaves every word of the
+  // case in the report FIFO. They must all leave within a few cycles of tready rising: with a place fewer,
+  // the last candidate's antenna 1 pass would still wait for room, and a pass takes over a thousand cycles.
+  task automatic release_held(string name);
+    int waiting = expected_word.size();
+    repeat (search_cycles()) @(posedge clk);
+    manual_ready = 1'b1;
+    repeat (8) @(posedge clk);
+    if (expected_word.size() != 0)
+      fail($sformatf("%s: %0d of %0d held words still missing 8 cycles after m_axis_tready rose", name,
+                     expected_word.size(), waiting));
+    note($sformatf("%s: %0d words held in the report FIFO", name, waiting));
+  endtask
+
   task automatic irq_clear();
     reg_write(IRQ_STATUS, 32'h7);
     irq_expected = 3'b000;
@@ -628,10 +648,16 @@ module nprach_tb;
   // occasion's configuration is written while the current one streams, so occasions follow back to back.
   task automatic play_case(string name, bit overlap);
     int occasions;
+    int held_mode;
     load_case(name);
     occasions = occasion_beat_first.size();
     irq_clear();
     reg_write(IRQ_ENABLE, 32'h7);
+    if (name == hold_case) begin
+      held_mode = ready_mode;
+      ready_mode = 3;
+      manual_ready = 1'b0;
+    end
     if (!overlap) begin
       for (int occasion = 0; occasion < occasions; occasion++)
         play_occasion(occasion, 1'b1);
@@ -652,6 +678,10 @@ module nprach_tb;
           end
         join
       end
+    end
+    if (name == hold_case) begin
+      release_held(name);
+      ready_mode = held_mode;
     end
     wait_drained(name, occasions * search_bound());
     irq_check(name);
@@ -804,6 +834,7 @@ module nprach_tb;
     void'($value$plusargs("ready=%d", ready_mode));
     void'($value$plusargs("pause_beat=%d", pause_beat));
     void'($value$plusargs("pause_cycles=%d", pause_cycles));
+    void'($value$plusargs("hold=%s", hold_case));
     void'($value$plusargs("case_folder=%s", case_folder));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
