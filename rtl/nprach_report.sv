@@ -122,9 +122,19 @@ module nprach_report (
 
   always_ff @(posedge gated_clk) begin
     if (write_to_output)
-      {m_axis_tlast, m_axis_tdata} <= write_word;
+      m_axis_tdata <= write_word[63:0];
     else if (load_output && queue_count != 2'd0)
-      {m_axis_tlast, m_axis_tdata} <= queue[0];
+      m_axis_tdata <= queue[0][63:0];
+  end
+
+  // tlast is a control output, so it is reset even though tvalid qualifies it
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      m_axis_tlast <= 1'b0;
+    else if (write_to_output)
+      m_axis_tlast <= write_word[64];
+    else if (load_output && queue_count != 2'd0)
+      m_axis_tlast <= queue[0][64];
   end
 
   always_ff @(posedge gated_clk) begin
