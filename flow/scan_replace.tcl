@@ -11,13 +11,13 @@ if {$scan_enable eq "NULL"} {
 }
 
 # FLOP SWAP
-# Each flop becomes its mux-scan twin (dfrtp to sdfrtp and so on) under the same
-# name. Until the chains are stitched after placement, each scan input takes the
+# Each flop becomes its mux-scan twin (dfrtp to sdfrtp, edfxtp to sedfxtp and so
+# on) under the same name. Until the chains are stitched after placement, each scan input takes the
 # flop's own output.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^sky130_fd_sc_hd__(df[a-z]+)_(\d+)$} [$master getName] -> kind drive]} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_(\d+)$} [$master getName] -> kind drive]} {
     continue
   }
   set twin [$db findMaster sky130_fd_sc_hd__s${kind}_$drive]

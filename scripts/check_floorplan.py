@@ -382,7 +382,7 @@ def trace_chain(block, term):
 def check_scan(block, chains, before_stitch):
     scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
     plain = [inst for inst in block.getInsts()
-             if re.match(r"sky130_fd_sc_hd__df", inst.getMaster().getName())]
+             if re.match(r"sky130_fd_sc_hd__e?df", inst.getMaster().getName())]
     if plain:
         fail(f"scan: {len(plain)} flops are not scan flops (first {plain[0].getName()})")
     if before_stitch:
