@@ -6,7 +6,9 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 
-.PHONY: ci model-test cases function early
+.PHONY: ci model-test cases function early signoff signoff-strip signoff-run signoff-run-strip \
+  clock-report clock-report-strip check-floorplan-final check-floorplan-final-strip \
+  scan-sim scan-sim-strip xsim
 
 # LANDING CHECKS
 ci:
@@ -24,3 +26,44 @@ early:
 # REFERENCE MODEL
 cases:
 	$(PYTHON) model/make_cases.py
+
+# SIGN-OFF
+# make signoff builds the base outline from the sources to GDS, runs every
+# sign-off check in both modes and corners, then the project's own checks.
+signoff:
+	scripts/signoff.sh base
+
+signoff-strip:
+	scripts/signoff.sh strip
+
+signoff-run:
+	$(SIGNOFF) run signoff/nprach.toml --out build/signoff/nprach
+
+signoff-run-strip:
+	$(SIGNOFF) run signoff/nprach_strip.toml --out build/signoff/nprach_strip
+
+clock-report:
+	scripts/clock_report.sh $(BASE_RESULTS) build/signoff/nprach
+
+clock-report-strip:
+	scripts/clock_report.sh $(STRIP_RESULTS) build/signoff/nprach_strip
+
+check-floorplan-final:
+	openroad -python -exit -no_splash scripts/check_floorplan.py \
+	  --config flow/nprach.mk --odb $(BASE_RESULTS)/6_final.odb \
+	  --outline $(FLOW_BUILD)/reports/sky130hd/nprach/base/outline.json
+
+check-floorplan-final-strip:
+	openroad -python -exit -no_splash scripts/check_floorplan.py \
+	  --config flow/nprach_strip.mk --odb $(STRIP_RESULTS)/6_final.odb \
+	  --outline $(FLOW_BUILD)/reports/sky130hd/nprach/strip/outline.json \
+	  --reference $(BASE_RESULTS)/6_final.odb
+
+scan-sim:
+	scripts/scan_sim.sh $(BASE_RESULTS)/6_final.v
+
+scan-sim-strip:
+	scripts/scan_sim.sh $(STRIP_RESULTS)/6_final.v
+
+xsim:
+	scripts/xsim.sh

@@ -51,11 +51,6 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# ROOT WIRES
-# The wires from the clock pins at the channel mouth to the tree's roots are
-# 1.5 to 2 mm long, and the builder's own repair left 2 ns of slew on them.
-repair_clock_nets -max_wire_length 300
-
 # SRAM CLOCK PINS ON THE REGISTER TREE
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::nprach_sram_clock_pins {

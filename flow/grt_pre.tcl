@@ -1,10 +1,11 @@
 source $::env(NPRACH_ROOT)/flow/conb_padding.tcl
 
 # ROUTING RESOURCES
-# Lower adjustments on the upper layers leave room for the band's east-west
-# wires on met3. The placer never reads these values.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# The platform's 0.2 on met1 and met2, where pin access lives, and 0.1 on met3
+# and met4, which carry the band's long east-west and the channels' north-south
+# wires. The placer never reads these values.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4

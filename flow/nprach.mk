@@ -68,6 +68,8 @@ export NPRACH_FLOW_SDC = $(NPRACH_ROOT)/constraints/nprach_flow.sdc
 export PRE_CTS_TCL = $(NPRACH_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(NPRACH_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair runs once, after the tree; global route then only routes.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
 export SKIP_REPORT_METRICS = 1
