@@ -8,7 +8,7 @@ include flow/flow.mk
 
 .PHONY: ci model-test cases function early signoff signoff-strip signoff-run signoff-run-strip \
   clock-report clock-report-strip check-floorplan-final check-floorplan-final-strip \
-  scan-sim scan-sim-strip xsim
+  scan-sim scan-sim-placed scan-sim-strip xsim
 
 # LANDING CHECKS
 ci:
@@ -18,7 +18,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 function: sram-views
-	$(SIGNOFF) run signoff/nprach.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/nprach.toml --only lock,design,bench,coverage,mutants
 
 early:
 	$(SIGNOFF) run signoff/nprach.toml --early $(BASE_RESULTS)/3_5_place_dp.odb
@@ -61,6 +61,14 @@ check-floorplan-final-strip:
 
 scan-sim:
 	scripts/scan_sim.sh $(BASE_RESULTS)/6_final.v
+
+# The placed netlist, written without taps, for the scan-shift simulation in CI
+PLACED_NETLIST = $(FLOW_BUILD)/placed/nprach_placed.v
+scan-sim-placed:
+	mkdir -p $(dir $(PLACED_NETLIST))
+	echo 'read_db $(BASE_RESULTS)/3_5_place_dp.odb; write_verilog -remove_cells sky130_fd_sc_hd__tapvpwrvgnd_1 $(PLACED_NETLIST)' \
+	  | openroad -exit -no_splash
+	scripts/scan_sim.sh $(PLACED_NETLIST)
 
 scan-sim-strip:
 	scripts/scan_sim.sh $(STRIP_RESULTS)/6_final.v

@@ -23,8 +23,10 @@ step() {
 
 step model make model-test
 step function make function
+step xsim make xsim
 step place make place
 step early make early
+step scan make scan-sim-placed
 step place-strip make place-strip
 step floorplan make check-floorplan
 
