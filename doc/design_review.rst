@@ -6,8 +6,9 @@ it and had only the requirements and the plan. A second review of the plan
 followed later. Each row below is a fault that was shown with a concrete case,
 the fix taken, and the test or run that covers it. Rows marked open are
 listed in signoff/pending or in the verification document with their reason.
-Of the covering runs, gate simulation, sign-off slack and global routing have
-not been run yet; the bench, model and placement items have.
+Of the covering runs, gate simulation and sign-off slack have not been run
+yet; the bench, model, placement and global-route items have, and global
+route fails (F5).
 
 First review
 ------------
@@ -195,3 +196,27 @@ Own findings
      - Aborted and refused occasions send an end-of-occasion word with the
        error bit.
      - Bench framing run.
+   * - F3
+     - The scan swap matched only plain flops, so 384 enable flops
+       (``edfxtp``) of the report FIFO, the peak tracker and the event
+       crossing were on no chain (scan-shift simulation of the placed
+       netlist).
+     - high
+     - Enable flops become ``sedfxtp``; the floorplan check counts them.
+     - Scan-shift simulation in CI, four chains of 1,241 flops.
+   * - F4
+     - ``m_axis_tlast`` shared the unreset ``tdata`` register and was
+       unknown from reset until the first report.
+     - low
+     - ``m_axis_tlast`` has its own reset.
+     - Four-state reset simulation in CI.
+   * - F5
+     - About 1,100 to 1,570 nets cross each vertical line through the band
+       of the placed design, against some 630 east-west tracks in a band
+       252 um tall; R10 counted 150 for a 38,000-cell design. Global route
+       overflows over the macros (54,612 on the base outline).
+     - high
+     - Open. It needs a taller band, that is a starting utilization below
+       41%, or a design near the planned 38,000 cells. Both change the
+       specification or the architecture.
+     - Global route of both outlines (Clock tree and global route record).

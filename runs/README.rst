@@ -3,9 +3,9 @@ Runs
 
 One row per run that decided something. Timing is clk setup at ss 100 C
 1.60 V with 5% derates, 10% on the SRAM and 0.35 ns uncertainty, from
-``flow/place_report.tcl`` with placement parasitics and ideal clocks. No run
-has reached clock-tree synthesis or routing yet, so hold, overflow and DRC
-have not been measured. Area is the synthesized cell area without macros.
+``flow/place_report.tcl`` with placement parasitics and ideal clocks, up to
+place-6. No run has reached detailed routing yet, so DRC has not been
+measured. Area is the synthesized cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +111,83 @@ have not been measured. Area is the synthesized cell area without macros.
      - not run
      - 99,240
      - 528,333
+   * - cts-1 / grt-1
+     - f6418fe netlist, 2025dee flow
+     - global route, failed
+     - -0.07
+     - -0.07
+     - +0.06
+     - 75,517
+     - not run
+     - 99,240
+     - 528,333
+   * - grt-2
+     - as grt-1, adjustments 0.2 on met1 and met2
+     - global route, failed
+     - -0.07
+     - -0.07
+     - +0.06
+     - 36,011
+     - not run
+     - 99,240
+     - 528,333
+   * - lift (trial)
+     - buffers lifted into the band
+     - global route, failed
+     - -7.34
+     - -103.39
+     - +0.07
+     - 94,537
+     - not run
+     - 99,240
+     - 528,333
+   * - place-6 base
+     - 8f29058
+     - detailed placement
+     - +0.780
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 92,675
+     - 508,101
+   * - grt-4 base
+     - 8f29058, 5fb95e7 flow
+     - global route, failed
+     - -0.49
+     - -5.07
+     - +0.04
+     - 54,612
+     - not run
+     - 92,675
+     - 508,101
+   * - fence (trial)
+     - narrow channels fenced
+     - global route, failed
+     - +0.11
+     - 0.00
+     - +0.08
+     - 63,766
+     - not run
+     - 92,675
+     - 508,101
+   * - synC (trial)
+     - adder cells in synthesis
+     - legalization, failed
+     - -9 (placer)
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 50,315
+     - 427,304
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of
-LANES, Placement timing at the slow corner, and Legalization and routability
-mode.
+LANES, Placement timing at the slow corner, Legalization and routability
+mode, and Clock tree and global route. From cts-1 on, WNS, TNS and hold are
+the flow's own figures after the tree and repair at ss and ff with placement
+parasitics and propagated clocks, and overflow is the global router's total.
 
 place-5
 -------
@@ -152,5 +224,19 @@ scan chains             4 x 1,145    4 x 1,145
 Each outline has four chains of 1,144 or 1,145 flops, and one lockup latch
 ahead of the hclk flops. Placed utilization includes scan, repair buffers and taps over the area that
 macros and halos leave free; the outline was sized for 40.8% and 46.9%. The
-goal of -0.63 ns at placement is not met, and global-route congestion of the
-band has not been judged.
+goal of -0.63 ns at placement was not met here; place-6 meets it.
+
+place-6
+-------
+
+The next netlist (enable flops scanned, ``m_axis_tlast`` reset, commit
+8f29058) was placed on a base outline of 3,620.2 x 965.6 um::
+
+    place_report: clk setup WNS 0.780 ns, TNS 0.00 ns, 0 of 10404 endpoints failing
+    place_report: hclk setup WNS 3.540 ns, TNS 0.00 ns, 0 of 300 endpoints failing
+    place_report: 7 macros legal, supplies connected
+
+The floorplan check passed (band 50.0%, gather channel 53.4%, accumulator
+channels 47.5%, placed utilization 48.2%, four chains of 1,241 flops), and
+the scan-shift simulation of its netlist passed on all four chains. CI places
+the revised outline of this netlist; its figures are not recorded here.

@@ -94,5 +94,68 @@ tracks filled, and the buffers lifted after repair took clk from -0.31 to
 -7.34 ns. On the next netlist the same hook at legalization alone left clk at
 -6.12 ns after placement. The hook was taken out of the flow.
 
+grt-4: the next netlist
+-----------------------
+
+The enable flops now get scan twins and ``m_axis_tlast`` is reset, and the
+new netlist has 92,675 cells and 508,101 um2 (commit 8f29058). Its outline is
+3,620.2 x 965.6 um. After legalization (place-6) clk meets with +0.78 ns and
+no failing endpoint, and the floorplan check passes. After the tree and
+repair, setup misses by 0.49 ns at a clock gate's enable and hold meets.
+Global route overflows again: 54,612 in all, 29,437 of it on met1.
+
+Trial: fenced channels
+----------------------
+
+Each narrow channel (the group channel and the four between accumulator and
+grid memories) was made an exclusive region for the capture registers at the
+read pins that face it, so that no other logic sits below the band between
+two macros (run fence, ``PLACE_DENSITY`` 0.62). Timing after the tree and
+repair was clean (setup +0.11 ns, hold +0.08 ns), but global route did not
+improve: overflow 63,766, 27,320 of the reported units over the macros. The
+fences were taken out again.
+
+Trial: adder cells in synthesis
+-------------------------------
+
+With the platform's adder map (full and half adder cells) the netlist has
+50,315 cells and 427,304 um2, against 92,675 and 508,101 with the flow's
+settings. Timed without wires it meets on the lanes (+1.45 ns) and misses by
+5.15 ns only on the report FIFO's enable fan-out. The outline shrinks to
+3,620.2 x 911.2 um, a band 198 um tall. The global placer's timing-driven mode
+reported -9 ns, and legalization failed (DPL-0036) on repair buffers left
+inside the macros. Not pursued.
+
+The cause: the band is too thin
+-------------------------------
+
+Counting the nets whose pins lie on both sides of a vertical line through
+the placed design (run fence, after the tree):
+
+==========  ==================
+x (um)      nets across
+==========  ==================
+600         783
+1,100       1,570
+1,400       1,068
+1,800       1,134
+2,300       962
+2,800       466
+3,300       397
+==========  ==================
+
+At x = 1,800 um the 1,134 nets come from 984 different drivers, mostly the
+lanes' own twiddle, phase and product registers; repair buffers drive 729 of
+the segments but do not multiply the count. The band is 252 um tall (from the halo above the macros to the core edge). With
+met1 at about half its tracks (pin access) and met3 at 90%, it offers about
+2.5 east-west tracks per um, some 630 tracks, and no signal layer passes over
+the macros. The plan counted about 150 nets across the band's middle for a
+38,000-cell design; this design has 92,675 cells, and the logic in the band
+cannot be laid out along a 3.6 mm strip of that height without its own nets
+crossing each cut in these numbers. A routable layout needs either a band
+about twice as tall (a lower starting utilization than the specification's
+41%) or a much smaller design (fewer and narrower products in each lane). Both
+change the specification or the architecture and are open.
+
 Not done yet: detailed routing, antennas, fill, GDS and every sign-off check
 that needs them.

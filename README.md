@@ -10,31 +10,39 @@ AXI4-Stream. Software configures it over AHB-Lite. It is built in sky130hd
 with OpenROAD-flow-scripts at 80 MHz, with seven 512 x 32 SRAMs, in a strip
 outline about four times as long as it is tall.
 
-![Base outline after detailed placement, run place-5](runs/place5_base.png)
+![Base outline after detailed placement, run place-6](runs/place6_base.png)
 
-The design is **not signed off**. It has reached detailed placement on both
-outlines; clock tree, routing, GDS and the full sign-off have not been run.
+The design is **not signed off**. The base outline has reached global route,
+which overflows: the band above the macros is too thin for the nets that
+cross it (Design review, F5). Detailed routing, GDS and the full sign-off have
+not been run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Search of a 48-subcarrier occasion | at most 200,000 cycles (2.5 ms) | 165,717 cycles | bench `test=workload`, b36bb0b |
-| Report latency | at most 7 cycles | 5, 6 and 7 (rank 0, rank 1, end word), held by assertions | bench, b36bb0b |
-| Peak tracker compare-and-replace | one cycle | one cycle, held by an assertion | bench, b36bb0b |
+| Search of a 48-subcarrier occasion | at most 200,000 cycles (2.5 ms) | 165,717 cycles | bench `test=workload`, f75f325 |
+| Report latency | at most 7 cycles | 5, 6 and 7 (rank 0, rank 1, end word), held by assertions | bench, f75f325 |
+| Peak tracker compare-and-replace | one cycle | one cycle, held by an assertion | bench, f75f325 |
 | Correlator lanes | 3 to 5, nearest 38,000 cells | 3 | synth-1, first integration |
-| Cells | about 38,000 (estimate) | 99,240 with 7 SRAMs | place-5, 1c8aa16 |
-| Cell area | | 528,333 um2 | place-5, 1c8aa16 |
-| Base outline, utilization | 41% | core 3,620.2 x 979.2 um, sized for 40.8%, 47.9% after scan, repair and taps | place-5, 1c8aa16 |
-| Revised outline, utilization | 47% | core 3,620.2 x 930.24 um, sized for 46.9%, 56.8% placed | place-5, 1c8aa16 |
-| clk setup at ss, placed | 0 ns (goal at placement -0.63 ns) | -1.32 ns base, -1.04 ns revised | place-5, 1c8aa16 |
-| hclk setup at ss, placed | 0 ns | +5.28 ns base, +4.47 ns revised | place-5, 1c8aa16 |
-| Hold at ff, uncertainty 50 ps | 0 ns | not run | |
-| Port budgets, derates, exceptions | locked limits | early sign-off PASS (lock, sdc, constrained, exceptions, taps) | place-5 database in a clean-clone run of .ci/run, d4e205a |
+| Cells | about 38,000 (estimate) | 92,675 with 7 SRAMs | place-6, 8f29058 |
+| Cell area | | 508,101 um2 | place-6, 8f29058 |
+| Base outline, utilization | 41% | core 3,620.2 x 965.6 um, sized for 40.8%, 48.2% after scan, repair and taps | place-6, 8f29058 |
+| Revised outline, utilization | 47% | core 3,620.2 x 930.24 um, sized for 46.9%, 56.8% placed (earlier netlist) | place-5, 1c8aa16 |
+| clk setup at ss, placed | goal at placement -0.63 ns | +0.78 ns base | place-6, 8f29058 |
+| clk setup at ss, after tree and repair | 0 ns | -0.49 ns base (flow's figure, placement parasitics) | grt-4, 5fb95e7 |
+| hclk setup at ss, placed | 0 ns | +3.54 ns base | place-6, 8f29058 |
+| Hold at ff, uncertainty 50 ps | 0 ns | +0.04 ns base (flow's figure, placement parasitics) | grt-4, 5fb95e7 |
+| Global route | no overflow | 54,612 overflow, base | grt-4, 5fb95e7 |
+| Port budgets, derates, exceptions | locked limits | early sign-off PASS (lock, sdc, constrained, exceptions, taps) | clock-tree database, 2025dee |
+| Structure and crossings | listed schemes | PASS | clock-tree database, 2025dee |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (Verification, Mutant survivors) | b36bb0b |
-| Bench | every run passes | 12 of 12 runs pass | b36bb0b |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | f75f325 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (Verification, Mutant survivors) | c693508 |
+| Bench | every run passes | 12 of 12 runs pass | f75f325 |
+| Scan shift | every chain | 4 chains of 1,241 flops pass | placed netlist of place-6, c4d17b2 |
+| No unknown control output after reset | four-state simulation | pass | f75f325 |
 
 The model's four detection-quality tests fail and are listed in
 `signoff/pending` (Design review, Second review, S1, S2 and S6).
@@ -42,20 +50,36 @@ The model's four detection-quality tests fail and are listed in
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, review table, bit-exact reference model with 13
+- Specification, interface, review table, bit-exact reference model with 16
   generated cases.
 - Full-size RTL of every unit, `LANES` = 3; the self-checking testbench
-  passes all twelve runs; mutants pass.
-- Constraints for `func` and `shift`; early sign-off passes on the placed
-  database.
+  passes all twelve runs; coverage and mutants pass.
+- Constraints for `func` and `shift`, and a flow copy with the test inputs
+  free; early sign-off passes after the clock tree.
 - Floorplan, pins, power grid with own SRAM straps, taps, scan replace and
-  stitching, placement through legalization for both outlines; the floorplan
-  check passes on both.
+  stitching, placement through legalization; clk meets at placement.
+- Clock tree with the SRAM clock pins on the register tree, the constraints
+  read again after it, and setup and hold repair at both corners.
+- The project's own checks: scan-shift simulation, four-state reset
+  simulation, floorplan and region check, clock report per mode and corner.
+- `make signoff` runs the whole chain; it has not reached GDS yet.
 
 Open:
-- clk misses by 1.32 ns after legalization, in the lanes' product logic.
-- Clock tree, routing, GDS, hand-off views, `make signoff`, coverage, gate
-  simulation, crossings, power and IR drop: not run.
+- Global route overflows on every run (36,011 to 94,537). About 1,100 to
+  1,570 nets cross each vertical line through the band against some 630
+  east-west tracks, and the macros block every signal layer (Design review,
+  F5; Clock tree and global route). A fix needs a taller band (a starting
+  utilization below 41%) or a much smaller design; both change the
+  specification or the architecture.
+- Detailed routing, antennas, GDS, hand-off views, gate simulation,
+  equivalence, power and IR drop: not run. RTL freeze is not declared.
+- The clock tree: 5.5 to 8.3 ns of insertion at ss, gated branches up to
+  3.6 ns after their gates, and 2 ns of slew on the root wires from the
+  clock pins (clock report); buffering the root wires disturbed hold and
+  legalization and was taken out.
+- The revised outline: the strip flow re-stitches the scan chains, so it
+  does not yet keep the base's scan-inserted netlist, and has no sign-off
+  configuration.
 - Detection quality: sidelobe reports, the noise floor that includes the
   signal, and the one-pass tracker (listed in `signoff/pending`).
 - The locked planned size (76,000 cells) is twice the requirements' 38,000
@@ -73,10 +97,17 @@ Verilator 5, Icarus Verilog, KLayout, the sky130A PDK with its SRAM macros
     bash .ci/run
 
 It runs `make ci`: the model's self-tests, `signoff run signoff/nprach.toml
---only lock,design,bench,mutants`, the flow through detailed placement of
-both outlines with the place report's macro and supply checks, `signoff run
---early` on the placed database, and `scripts/check_floorplan.py` on both
-outlines. It takes about 75 minutes on 15 cores.
+--only lock,design,bench,coverage,mutants`, the four-state reset simulation,
+the flow through detailed placement of both outlines with the place
+report's macro and supply checks, `signoff run --early` on the placed
+database, the scan-shift simulation of the placed netlist, and
+`scripts/check_floorplan.py` on both outlines.
+
+`make signoff` builds the base outline to GDS and runs `signoff run
+signoff/nprach.toml` with every check in both modes and corners, then the
+clock report, the region check, the scan-shift and the four-state
+simulations. Flat timing across a hierarchy does not apply: the block is one
+flat level.
 
 ## Layout of the repository
 
@@ -84,12 +115,12 @@ outlines. It takes about 75 minutes on 15 cores.
 |---|---|
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench and the SRAM simulation model |
+| `tb/` | testbench, SRAM simulation model, scan-shift and four-state benches |
 | `model/` | reference model, case generator and self-tests |
 | `tests/cases/` | generated bench cases and the floorplan check's bad case |
 | `tests/faults/` | planted faults for the sign-off's fault check |
 | `constraints/` | SDC per mode |
 | `flow/` | ORFS configurations and hooks |
-| `scripts/` | landing checks and the floorplan check |
+| `scripts/` | landing and sign-off drivers, floorplan check, scan and four-state simulations, clock report, congestion map |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
