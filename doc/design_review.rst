@@ -214,7 +214,8 @@ Own findings
      - About 1,100 to 1,570 nets cross each vertical line through the band
        of the placed design, against some 630 east-west tracks in a band
        252 um tall; R10 counted 150 for a 38,000-cell design. Global route
-       overflows over the macros (54,612 on the base outline).
+       overflows over the macros (54,612 on the base outline; 8,804 with
+       the outline sized for 25%, all of it on nets across the macros).
      - high
      - Open. It needs a taller band, that is a starting utilization below
        41%, or a design near the planned 38,000 cells. Both change the

@@ -181,6 +181,16 @@ measured. Area is the synthesized cell area without macros.
      - not run
      - 50,315
      - 427,304
+   * - util25 (trial)
+     - outline sized for 25%
+     - global route, failed
+     - +0.07
+     - 0.00
+     - +0.08
+     - 8,804
+     - not run
+     - 92,675
+     - 508,101
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of

@@ -157,5 +157,24 @@ about twice as tall (a lower starting utilization than the specification's
 41%) or a much smaller design (fewer and narrower products in each lane). Both
 change the specification or the architecture and are open.
 
+Trial: a taller band
+--------------------
+
+To test that reading, the same netlist was placed with the outline sized for
+25% instead of 41% (run util25, not a candidate for hand-off: the
+specification asks for 41%). The core becomes 3,620.2 x 1,196.8 um, a band
+of about 483 um. Timing after the tree and repair meets (setup +0.07 ns, hold
++0.08 ns), and global route falls from 54,612 to 8,804 overflow::
+
+    met1            589544        227499           38.59%             3 /  1 / 5614
+    met2            499456        170628           34.16%             1 /  4 / 2426
+    Total          1777993        508705           28.61%             7 /  8 / 8804
+
+The band itself is now clean (``grt_util25_congestion.png``). 8,347 of the 8,689 reported units lie over the
+macros, on nets between channels (repair buffers and the port-1 read data
+of ``u_acc_mem_i1`` on their way to the lanes) and on clock-tree branches
+that the tree builder draws across the macros. So even a band nearly twice
+as tall leaves the crossings to be removed by placement or by the tree.
+
 Not done yet: detailed routing, antennas, fill, GDS and every sign-off check
 that needs them.

@@ -68,9 +68,11 @@ Open:
 - Global route overflows on every run (36,011 to 94,537). About 1,100 to
   1,570 nets cross each vertical line through the band against some 630
   east-west tracks, and the macros block every signal layer (Design review,
-  F5; Clock tree and global route). A fix needs a taller band (a starting
-  utilization below 41%) or a much smaller design; both change the
-  specification or the architecture.
+  F5; Clock tree and global route). Sized for 25% instead of 41%, the band
+  routes and 8,804 overflow remains on nets across the macros. A fix needs a
+  taller band (a starting utilization below 41%) or a much smaller design,
+  and placement that keeps nets from crossing the macro row; the first two
+  change the specification or the architecture.
 - Detailed routing, antennas, GDS, hand-off views, gate simulation,
   equivalence, power and IR drop: not run. RTL freeze is not declared.
 - The clock tree: 5.5 to 8.3 ns of insertion at ss, gated branches up to
