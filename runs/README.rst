@@ -151,6 +151,16 @@ measured. Area is the synthesized cell area without macros.
      - not run
      - 92,675
      - 508,101
+   * - place-6 strip
+     - c4d17b2, clean-clone run of .ci/run
+     - detailed placement
+     - -1.970
+     - -82.71
+     - not run
+     - not run
+     - not run
+     - 92,675
+     - 508,101
    * - grt-4 base
      - 8f29058, 5fb95e7 flow
      - global route, failed
@@ -248,5 +258,10 @@ The next netlist (enable flops scanned, ``m_axis_tlast`` reset, commit
 
 The floorplan check passed (band 50.0%, gather channel 53.4%, accumulator
 channels 47.5%, placed utilization 48.2%, four chains of 1,241 flops), and
-the scan-shift simulation of its netlist passed on all four chains. CI places
-the revised outline of this netlist; its figures are not recorded here.
+the scan-shift simulation of its netlist passed on all four chains. A clean-clone run of .ci/run at c4d17b2
+placed the revised outline of this netlist (core 3,620.2 x 919.36 um, sized
+for 46.7%, 58.4% placed, every region within its bound)::
+
+    place_report: clk setup WNS -1.970 ns, TNS -82.71 ns, 146 of 10404 endpoints failing
+
+The base outline in the same run repeated place-6 exactly (+0.780 ns).

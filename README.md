@@ -28,8 +28,8 @@ not been run.
 | Cells | about 38,000 (estimate) | 92,675 with 7 SRAMs | place-6, 8f29058 |
 | Cell area | | 508,101 um2 | place-6, 8f29058 |
 | Base outline, utilization | 41% | core 3,620.2 x 965.6 um, sized for 40.8%, 48.2% after scan, repair and taps | place-6, 8f29058 |
-| Revised outline, utilization | 47% | core 3,620.2 x 930.24 um, sized for 46.9%, 56.8% placed (earlier netlist) | place-5, 1c8aa16 |
-| clk setup at ss, placed | goal at placement -0.63 ns | +0.78 ns base | place-6, 8f29058 |
+| Revised outline, utilization | 47% | core 3,620.2 x 919.36 um, sized for 46.7%, 58.4% placed | clean-clone run of .ci/run, c4d17b2 |
+| clk setup at ss, placed | goal at placement -0.63 ns | +0.78 ns base (place-6, 8f29058); -1.97 ns revised (clean-clone run of .ci/run, c4d17b2) | |
 | clk setup at ss, after tree and repair | 0 ns | -0.49 ns base (flow's figure, placement parasitics) | grt-4, 5fb95e7 |
 | hclk setup at ss, placed | 0 ns | +3.54 ns base | place-6, 8f29058 |
 | Hold at ff, uncertainty 50 ps | 0 ns | +0.04 ns base (flow's figure, placement parasitics) | grt-4, 5fb95e7 |
@@ -39,7 +39,7 @@ not been run.
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | f75f325 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (Verification, Mutant survivors) | c693508 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (Verification, Mutant survivors) | clean-clone run of .ci/run, c4d17b2 |
 | Bench | every run passes | 12 of 12 runs pass | f75f325 |
 | Scan shift | every chain | 4 chains of 1,241 flops pass | placed netlist of place-6, c4d17b2 |
 | No unknown control output after reset | four-state simulation | pass | f75f325 |
@@ -103,7 +103,8 @@ It runs `make ci`: the model's self-tests, `signoff run signoff/nprach.toml
 the flow through detailed placement of both outlines with the place
 report's macro and supply checks, `signoff run --early` on the placed
 database, the scan-shift simulation of the placed netlist, and
-`scripts/check_floorplan.py` on both outlines.
+`scripts/check_floorplan.py` on both outlines. A clean clone of c4d17b2 ran
+it with an empty HOME in 74 minutes: `ci: 8 passed, 0 failed`.
 
 `make signoff` builds the base outline to GDS and runs `signoff run
 signoff/nprach.toml` with every check in both modes and corners, then the
