@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and had only the requirements and the plan. A second review of the plan
-followed later. Each row below is a fault that was shown with a concrete case,
+The plan was reviewed against the requirements before any design work, and
+a second review of the plan followed. Each row below is a fault that was shown with a concrete case,
 the fix taken, and the test or run that covers it. Rows marked open are
 listed in signoff/pending or in the verification document with their reason.
 Of the covering runs, gate simulation and sign-off slack have not been run
