@@ -51,8 +51,19 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
+# CLOCK ENTRY
+# The port's driver alone gave 2 ns of slew on the 1.5 to 2 mm from the clock
+# pins to the tree's roots, so each clock gets a buffer at its pin.
 set dbu [$block getDbUnitsPerMicron]
+foreach clock {clk hclk} {
+  set term [$block findBTerm $clock]
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 12}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $clock -location [list $x $y] -buffer_name ${clock}_entry
+}
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
 foreach entry $::nprach_sram_clock_pins {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]

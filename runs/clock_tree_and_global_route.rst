@@ -41,6 +41,23 @@ the lane products are no longer the limit. The tree itself is the weak part:
 A trunk of our own (buffers at the channel mouth and at the band, the tree
 built from there) made it worse in a trial outside the flow: 9.2 to 14.4 ns.
 
+cts-5: a buffer at each clock pin
+---------------------------------
+
+``flow/cts_post.tcl`` now puts a ``clkbuf_16`` beside each clock pin after the
+tree, so the root wires are driven by it and not by the port's driver. On the
+place-6 database (commit of this change) the clock report with placement
+parasitics at the typical corner printed::
+
+    clock_report: func typical clk insertion 2.170 to 3.680 ns, latency skew 1.510 ns, setup skew 2.260 ns, hold skew -1.490 ns
+    clock_report: func typical hclk insertion 1.720 to 2.140 ns, latency skew 0.420 ns, setup skew 1.580 ns, hold skew 0.720 ns
+    clock_report: func typical clock-tree slew worst 0.603 ns at clkbuf_leaf_7_clk_regs/A over 7038 pins
+
+against 2.09 ns of worst slew and 3.12 to 4.68 ns of clk insertion before.
+After repair clk misses by 0.31 ns at a clock gate's enable (TNS -0.51 ns),
+hold meets, and legalization passes. Sign-off's own limit of 150 ps at the
+clock pins is not met yet: leaf buffers still see 0.6 ns.
+
 grt-1 and grt-2: overflow
 -------------------------
 

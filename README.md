@@ -75,10 +75,10 @@ Open:
   change the specification or the architecture.
 - Detailed routing, antennas, GDS, hand-off views, gate simulation,
   equivalence, power and IR drop: not run. RTL freeze is not declared.
-- The clock tree: 5.5 to 8.3 ns of insertion at ss, gated branches up to
-  3.6 ns after their gates, and 2 ns of slew on the root wires from the
-  clock pins (clock report); buffering the root wires disturbed hold and
-  legalization and was taken out.
+- The clock tree: 5.5 to 8.3 ns of insertion at ss, and gated branches up
+  to 3.6 ns after their gates. A buffer at each clock pin took the worst
+  clock-tree slew at the typical corner from 2.09 to 0.60 ns, still over
+  the 150 ps that sign-off allows at clock pins (cts-5).
 - The revised outline: the strip flow re-stitches the scan chains, so it
   does not yet keep the base's scan-inserted netlist, and has no sign-off
   configuration.
