@@ -46,7 +46,7 @@ cts-5: a buffer at each clock pin
 
 ``flow/cts_post.tcl`` now puts a ``clkbuf_16`` beside each clock pin after the
 tree, so the root wires are driven by it and not by the port's driver. On the
-place-6 database (commit of this change) the clock report with placement
+place-6 database (commit d393a03) the clock report with placement
 parasitics at the typical corner printed::
 
     clock_report: func typical clk insertion 2.170 to 3.680 ns, latency skew 1.510 ns, setup skew 2.260 ns, hold skew -1.490 ns
