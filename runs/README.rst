@@ -201,6 +201,16 @@ measured. Area is the synthesized cell area without macros.
      - not run
      - 92,675
      - 508,101
+   * - cts-5 base
+     - d393a03, buffer at each clock pin
+     - clock tree and repair
+     - -0.31
+     - -0.51
+     - +0.06
+     - not run
+     - not run
+     - 92,675
+     - 508,101
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of
