@@ -80,9 +80,16 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
-# Antennas are repaired by the hook above, with a ratio margin.
+# Global route overflows over the macro row (Design review, F5). It goes on to
+# detailed routing, so that every later check runs, and the overflow stays a
+# listed miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# With that overflow the router cannot converge, so its iterations are bounded.
+export DETAILED_ROUTE_END_ITERATION ?= 6
+# Antennas are repaired by the hook above, with a ratio margin. Each repair
+# after detailed routing would route the whole design again.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # RUN OPTIONS
 export NPRACH_CELL_AREA_UM2 ?=
