@@ -39,6 +39,7 @@ place: floorplan
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) place-report
 
 floorplan-strip: synth
+	$(ORFS_BASE) 3_3_place_gp
 	$(ORFS_STRIP) floorplan
 
 place-strip: floorplan-strip

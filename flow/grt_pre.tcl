@@ -14,3 +14,17 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set ::clock_tree_built 1
 read_sdc $::env(NPRACH_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# OVERFLOW
+# The flow's incremental rounds after the first route take no arguments from
+# GLOBAL_ROUTE_ARGS, so they would stop on the overflow that the first route
+# allowed. They get -allow_congestion too.
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info procs ::nprach_global_route] eq ""} {
+  rename ::global_route ::nprach_global_route
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::nprach_global_route {*}$args]
+  }
+}

@@ -34,6 +34,15 @@ set cell_area [expr {$cell_area + $scan_growth}]
 if {[info exists ::env(NPRACH_CELL_AREA_UM2)] && $::env(NPRACH_CELL_AREA_UM2) ne ""} {
   set cell_area $::env(NPRACH_CELL_AREA_UM2)
 }
+# The revised outline keeps the base's figures, so it is sized for the base's area.
+if {[info exists ::env(NPRACH_BASE_OUTLINE)] && $::env(NPRACH_BASE_OUTLINE) ne ""} {
+  set base_outline [open $::env(NPRACH_BASE_OUTLINE)]
+  set base_text [read $base_outline]
+  close $base_outline
+  if {![regexp {[^_]"cell_area_um2": ([0-9.]+)} $base_text -> cell_area]} {
+    utl::error FLW 902 "outline: no cell area in $::env(NPRACH_BASE_OUTLINE)"
+  }
+}
 if {![llength $macros]} {
   utl::error FLW 901 "outline: no macros in the netlist"
 }

@@ -4,6 +4,23 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set chains $::env(NPRACH_SCAN_CHAINS)
 
+# KEPT CHAINS
+# The revised outline places the base's scan-inserted netlist, so its chains
+# are kept as they are.
+if {[info exists ::env(NPRACH_SCAN_STITCH)] && !$::env(NPRACH_SCAN_STITCH)} {
+  set open 0
+  foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL"} continue
+    if {[$scan_data getNet] eq [[$inst findITerm Q] getNet]} { incr open }
+  }
+  if {$open} {
+    utl::error FLW 911 "scan_stitch: $open scan flops of the kept netlist are on no chain"
+  }
+  puts "scan_stitch: chains kept from the netlist"
+  return
+}
+
 # SCAN FLOPS BY DOMAIN
 set hclk_names {}
 foreach cell [all_registers -clock hclk -edge_triggered] {
@@ -176,3 +193,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [expr {[llength $hclk_order] ? ", [llength $hclk_order] of them on hclk behind scan_lockup_$chain" : ""}]]
 }
 global_connect
+
+# SCAN-INSERTED NETLIST
+# The revised outline starts from this netlist, without taps.
+write_verilog -remove_cells sky130_fd_sc_hd__tapvpwrvgnd_1 $::env(RESULTS_DIR)/3_3_scan.v
