@@ -8,7 +8,7 @@ include flow/flow.mk
 
 .PHONY: ci model-test cases function early signoff signoff-strip signoff-run signoff-run-strip \
   clock-report clock-report-strip check-floorplan-final check-floorplan-final-strip \
-  scan-sim scan-sim-placed scan-sim-strip xsim
+  scan-sim scan-sim-placed scan-sim-strip xsim layout-image layout-image-strip
 
 # LANDING CHECKS
 ci:
@@ -37,10 +37,10 @@ signoff-strip:
 	scripts/signoff.sh strip
 
 signoff-run:
-	$(SIGNOFF) run signoff/nprach.toml --out build/signoff/nprach
+	$(SIGNOFF) run signoff/nprach.toml --out build/signoff/nprach --record
 
 signoff-run-strip:
-	$(SIGNOFF) run signoff/nprach_strip.toml --out build/signoff/nprach_strip
+	$(SIGNOFF) run signoff/nprach_strip.toml --out build/signoff/nprach_strip --record
 
 clock-report:
 	scripts/clock_report.sh $(BASE_RESULTS) build/signoff/nprach
@@ -75,3 +75,11 @@ scan-sim-strip:
 
 xsim:
 	scripts/xsim.sh
+
+# Picture of the final layout, for the run records
+LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/layout_image.tcl
+layout-image:
+	ODB=$(BASE_RESULTS)/6_final.odb IMAGE=$(BASE_RESULTS)/final.png $(LAYOUT_IMAGE)
+
+layout-image-strip:
+	ODB=$(STRIP_RESULTS)/6_final.odb IMAGE=$(STRIP_RESULTS)/final.png $(LAYOUT_IMAGE)

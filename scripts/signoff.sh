@@ -24,6 +24,7 @@ step() {
 
 if [ "$outline" = base ]; then
   step gds make gds
+  step image make layout-image
   step signoff make signoff-run
   step clocks make clock-report
   step regions make check-floorplan-final
@@ -31,6 +32,7 @@ if [ "$outline" = base ]; then
   step xsim make xsim
 else
   step gds make gds-strip
+  step image make layout-image-strip
   step signoff make signoff-run-strip
   step clocks make clock-report-strip
   step regions make check-floorplan-final-strip

@@ -1,5 +1,7 @@
 include = "signoff/nprach.limits.toml"
 design = "design.json"
+# 92,675 cells and seven macros: the tools get four times their usual time.
+patience = 4
 
 [files]
 synth = "build/flow/results/sky130hd/nprach/base/1_2_yosys.v"
