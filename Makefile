@@ -8,7 +8,7 @@ include flow/flow.mk
 
 .PHONY: ci model-test cases function early signoff signoff-strip signoff-run signoff-run-strip \
   clock-report clock-report-strip check-floorplan-final check-floorplan-final-strip \
-  scan-sim scan-sim-placed scan-sim-strip xsim layout-image layout-image-strip
+  scan-sim scan-sim-placed scan-sim-strip xsim layout-image layout-image-strip handoff handoff-strip
 
 # LANDING CHECKS
 ci:
@@ -83,3 +83,10 @@ layout-image:
 
 layout-image-strip:
 	ODB=$(STRIP_RESULTS)/6_final.odb IMAGE=$(STRIP_RESULTS)/final.png $(LAYOUT_IMAGE)
+
+# Hand-off views: GDS, LEF, timing views, netlist, SPEF, SDC and pins, from sign-off's parasitics
+handoff:
+	scripts/handoff.sh $(BASE_RESULTS) build/signoff/nprach build/handoff/base
+
+handoff-strip:
+	scripts/handoff.sh $(STRIP_RESULTS) build/signoff/nprach_strip build/handoff/strip

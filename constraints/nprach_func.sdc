@@ -18,7 +18,11 @@ if {![info exists ::nprach_test_free]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# The block's timing views are written without the drivers, since the chip's
+# own cells drive the ports and would be counted twice.
+if {![info exists ::nprach_timing_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_transition 0.75 [current_design]
 

@@ -26,6 +26,7 @@ if [ "$outline" = base ]; then
   step gds make gds
   step image make layout-image
   step signoff make signoff-run
+  step handoff make handoff
   step clocks make clock-report
   step regions make check-floorplan-final
   step scan make scan-sim
@@ -34,6 +35,7 @@ else
   step gds make gds-strip
   step image make layout-image-strip
   step signoff make signoff-run-strip
+  step handoff make handoff-strip
   step clocks make clock-report-strip
   step regions make check-floorplan-final-strip
   step scan make scan-sim-strip
