@@ -86,8 +86,12 @@ export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # With that overflow the router cannot converge, so its iterations are bounded.
 export DETAILED_ROUTE_END_ITERATION ?= 6
-# Antennas are repaired by the hook above, with a ratio margin. Each repair
-# after detailed routing would route the whole design again.
+# Antennas are repaired by the hook above, with a ratio margin, in as many
+# rounds as NPRACH_ANTENNA_ROUNDS gives. With the overflow a round took 43
+# minutes (1,768 violations, 431 jumpers and 4,449 diodes in the first), so the
+# first full pass runs without and lists the antennas. Each repair after
+# detailed routing would route the whole design again.
+export NPRACH_ANTENNA_ROUNDS ?= 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
