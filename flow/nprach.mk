@@ -85,7 +85,9 @@ export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
 # listed miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # With that overflow the router cannot converge, so its iterations are bounded.
-export DETAILED_ROUTE_END_ITERATION ?= 6
+# The first iteration took about half an hour at 7 threads and left some
+# 84,000 violations at 30%.
+export DETAILED_ROUTE_END_ITERATION ?= 2
 # Antennas are repaired by the hook above, with a ratio margin, in as many
 # rounds as NPRACH_ANTENNA_ROUNDS gives. With the overflow a round took 43
 # minutes (1,768 violations, 431 jumpers and 4,449 diodes in the first), so the

@@ -3,10 +3,14 @@ design = "design.json"
 # 92,675 cells and seven macros: the tools get four times their usual time.
 patience = 4
 
+# A trial layout of the flow (FLOW_VARIANT) is judged with -D variant=NAME.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/nprach/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/nprach/base/6_final.odb"
-gds = "build/flow/results/sky130hd/nprach/base/6_final.gds"
+synth = "build/flow/results/sky130hd/nprach/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/nprach/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/nprach/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
