@@ -572,3 +572,15 @@ so cell utilization rises from 41% to 47%. The scan-inserted netlist is kept
 and proved equivalent. Macros and cells may move. West, east and south pins
 keep their positions, and north pins keep their order and x position on the
 new edge.
+
+The revised outline places the base's scan-inserted netlist, as written after
+the chains are stitched, so that its chains and register names stay as they
+are. The outline is derived from the base's cell area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f75f325``, the last RTL change before the first
+full pass through routing and sign-off. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and its commit
+message states it. Coverage runs in CI from the freeze on.

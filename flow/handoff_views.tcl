@@ -1,7 +1,6 @@
 # Usage: openroad -exit handoff_views.tcl, with ODB and OUT set.
 read_db $::env(ODB)
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/nprach.lef
-write_verilog -remove_cells sky130_fd_sc_hd__tapvpwrvgnd_1 $::env(OUT)/nprach.v
 
 # PINS
 set block [ord::get_db_block]

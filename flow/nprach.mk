@@ -84,9 +84,9 @@ export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
 # detailed routing, so that every later check runs, and the overflow stays a
 # listed miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# With that overflow the router cannot converge, so its iterations are bounded.
-# The first iteration took about half an hour at 7 threads and left some
-# 84,000 violations at 30%.
+# With that overflow the router cannot converge, so its iterations are bounded
+# to the first three (0 to 2). At 7 threads each took about 40 minutes, and
+# the violations fell from 336,921 to 290,503 in the second.
 export DETAILED_ROUTE_END_ITERATION ?= 2
 # Antennas are repaired by the hook above, with a ratio margin, in as many
 # rounds as NPRACH_ANTENNA_ROUNDS gives. With the overflow a round took 43

@@ -16,12 +16,13 @@ declare -A libs=(
 )
 
 mkdir -p "$out"
-for file in "$results/6_final.odb" "$results/6_final.gds"; do
+for file in "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.v"; do
   [ -f "$file" ] || { echo "handoff: $file is missing"; exit 1; }
 done
 cp "$results/6_final.gds" "$out/nprach.gds"
+cp "$results/6_final.v" "$out/nprach.v"
 
-# LEF, NETLIST AND PINS
+# LEF AND PINS
 ODB=$results/6_final.odb OUT=$out openroad -exit -no_splash flow/handoff_views.tcl > "$out/views.log" 2>&1 \
   || { tail -5 "$out/views.log"; exit 1; }
 
