@@ -128,10 +128,14 @@ def check_macros(block, order, orient, settings, outline):
     return placed
 
 
+# Filler and decap cells fill every free site after routing, so they count for no region
+FILLER = re.compile(r"^sky130_fd_sc_hd__(fill|decap)_")
+
+
 def std_cells(block):
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getName() == SRAM:
+        if master.isBlock() or master.getName() == SRAM or FILLER.match(master.getName()):
             continue
         yield inst
 

@@ -14,12 +14,14 @@ declare -A libs=(
   [ff_n40C_1v95]="${cells}__ff_n40C_1v95.lib ${sram}_fast.lib"
 )
 
+failed=0
 for mode in func shift; do
   for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
     ODB=$results/6_final.odb SDC=constraints/nprach_$mode.sdc MODE=$mode CORNER=$corner \
       LIBS="${libs[$corner]}" SPEF=$signoff_out/parasitics/$corner.spef CLOCK_SLEW_LIMIT_NS=0.75 \
       openroad -exit -no_splash -threads 4 flow/clock_report.tcl > "$signoff_out/clock_report_${mode}_$corner.log" 2>&1 \
-      || { grep '^clock_report\|Error' "$signoff_out/clock_report_${mode}_$corner.log"; exit 1; }
-    grep '^clock_report' "$signoff_out/clock_report_${mode}_$corner.log"
+      || failed=1
+    grep '^clock_report\|Error' "$signoff_out/clock_report_${mode}_$corner.log" || true
   done
 done
+exit $failed
