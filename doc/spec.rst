@@ -581,6 +581,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``f75f325``, the last RTL change before the first
-full pass through routing and sign-off. A later change to ``rtl/`` needs a
+routed layout was signed off in full (run route-2). A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and its commit
 message states it. Coverage runs in CI from the freeze on.

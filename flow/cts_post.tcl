@@ -104,6 +104,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+# The tree and its buffers leave slew and capacitance misses, which timing
+# repair alone does not mend.
+repair_design_helper
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -91,7 +91,7 @@ export DETAILED_ROUTE_END_ITERATION ?= 2
 # Antennas are repaired by the hook above, with a ratio margin, in as many
 # rounds as NPRACH_ANTENNA_ROUNDS gives. With the overflow a round took 43
 # minutes (1,768 violations, 431 jumpers and 4,449 diodes in the first), so the
-# first full pass runs without and lists the antennas. Each repair after
+# routed runs go without for now and list the antennas. Each repair after
 # detailed routing would route the whole design again.
 export NPRACH_ANTENNA_ROUNDS ?= 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -4,8 +4,8 @@ Runs
 One row per run that decided something. Timing is clk setup at ss 100 C
 1.60 V with 5% derates, 10% on the SRAM and 0.35 ns uncertainty, from
 ``flow/place_report.tcl`` with placement parasitics and ideal clocks, up to
-place-6. No run has reached detailed routing yet, so DRC has not been
-measured. Area is the synthesized cell area without macros.
+place-6, and from the sign-off (every mode and corner, extracted) for
+route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +211,77 @@ measured. Area is the synthesized cell area without macros.
      - not run
      - 92,675
      - 508,101
+   * - route-1 base
+     - bf5e0db, 8f29058 netlist
+     - global route
+     - -0.31 (tree)
+     - -0.51 (tree)
+     - +0.06 (tree)
+     - 54,124
+     - not run
+     - 102,903 nets
+     - 508,101
+   * - route-2 base
+     - bf5e0db, 8f29058 netlist
+     - GDS and sign-off
+     - -9.121
+     - -1,408
+     - -2.430
+     - 54,124
+     - 74,166
+     - 102,987
+     - 508,101
+   * - clean clone
+     - 1704cf6
+     - detailed route (stopped)
+     - -0.31 (tree)
+     - -0.51 (tree)
+     - +0.06 (tree)
+     - 54,124
+     - not run
+     - 102,903 nets
+     - 508,101
+   * - place-strip-2
+     - 6478df0, base scan netlist
+     - detailed placement
+     - -2.390
+     - -18.85
+     - not run
+     - not run
+     - not run
+     - same as base
+     - 508,101
+   * - ctsB (trial)
+     - bf5e0db, place-6 database
+     - clock tree
+     - -1.31
+     - -19.06
+     - +0.04
+     - not run
+     - not run
+     - same as base
+     - 508,101
+   * - ctsC (trial)
+     - repair_design after the tree
+     - clock tree
+     - -0.15
+     - -0.48
+     - +0.06
+     - not run
+     - not run
+     - same as base
+     - 508,101
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of
 LANES, Placement timing at the slow corner, Legalization and routability
-mode, and Clock tree and global route. From cts-1 on, WNS, TNS and hold are
-the flow's own figures after the tree and repair at ss and ff with placement
-parasitics and propagated clocks, and overflow is the global router's total.
+mode, Clock tree and global route, and Routing and sign-off. From cts-1 on, WNS,
+TNS and hold are the flow's own figures after the tree and repair at ss and
+ff with placement parasitics and propagated clocks, and overflow is the
+global router's total. For route-2 they are the sign-off's worst setup at ss
+and worst hold over both modes and all corners. place-strip-2 is the place
+report of the revised outline with the base's scan netlist, run at 2 threads.
+``signoff.csv`` holds the figures that the sign-off of route-2 recorded.
 
 place-5
 -------
