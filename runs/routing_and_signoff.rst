@@ -129,7 +129,7 @@ Causes, as far as they are traced:
   buffer at the port ahead of it (ctsD), and ``unset_case_analysis`` on the
   test inputs as well (ctsE), gave the same database to the bit, with the
   buffer driving all 4,989 pins. Why the repair skips that net is not found
-  yet. ``repair_design`` after the tree is kept (commit after 57db455); the
+  yet. ``repair_design`` after the tree is kept (commit 80b0040); the
   other two are not.
 - The clock tree's leaf clusters on gated branches span up to 950 um, which
   gives the clock-pin slew, and the port registers sit on branches up to 3.6
