@@ -18,7 +18,9 @@ once (run route-2). That layout is far from clean: global route overflows
 over the macro row, because the band and the narrow channels are too small
 for the nets that must pass them (Design review, F5), and detailed routing
 was stopped after three iterations with 269,239 violations. Every miss of
-that run stands in `signoff/pending` with its figure and cause.
+that run stands in `signoff/pending` with its figure and cause, except the
+static drop, which failed on a stale power source and passes with the
+corrected ones. No `make signoff` from a clean checkout has reached GDS yet.
 
 ## Targets and results
 
@@ -58,6 +60,7 @@ layout with the power sources of commit 57db455 (see the run record).
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | route-2 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; 3 survivors, each shown to change no port (Verification, Mutant survivors) | route-2 |
 | Scan shift | every chain | 4 chains of 1,241 flops pass on the final netlist | route-2 |
+| Clock report (own script) | SDC's 0.75 ns on clock paths | insertion at ss: clk 4.56 to 8.74 ns, hclk 3.87 to 5.15 ns; clock-tree slew 2.77 ns at ss, 1.90 at tt, 1.33 at ff, so it fails | route-2 |
 | Regions | per-region densities of the plan | PASS on the routed layout (band 51.6%, channels 54.4 to 59.0%) | route-2 |
 | No unknown control output after reset | four-state simulation | pass | f75f325 |
 
@@ -71,7 +74,8 @@ Closed:
   generated cases. The RTL is frozen at f75f325 (Specification, RTL freeze).
 - Full-size RTL of every unit, `LANES` = 3. The self-checking testbench
   passes every run on the RTL and on both netlists; coverage and mutants pass;
-  the final netlist is proved equal to the synthesized one and matches the RTL.
+  the final netlist is proved equal to the synthesized one, and matches the
+  RTL by proof at all but 9 of 15,561 points, which rest on random cycles.
 - Constraints for `func` and `shift`, and a flow copy with the test inputs
   free; the sign-off's constraint checks pass on the routed layout.
 - Floorplan, pins, power grid with own SRAM straps, taps, scan replace and
