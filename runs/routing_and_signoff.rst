@@ -136,8 +136,8 @@ Causes, as far as they are traced:
   ns deep. A trial with clusters of 12 sinks within 60 um and a buffer every
   200 um (run ctsB) made setup worse (-1.31 ns after repair against -0.31)
   and was not kept.
-- The 11 via4.2 markers are the own SRAM grid's vias at each macro's south
-  ring. The 56,554 LVS contacts with SRAM metal are not traced yet.
+- The 11 via4.2 markers lie on one line at y 34.70 um, 461.38 um apart,
+  and the 56,554 LVS contacts with SRAM metal are not traced yet.
 
 The project's own checks on the same layout: the region check passed once
 filler and decap cells were left out of it (band 51.6%, channels 54.4 to
