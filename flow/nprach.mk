@@ -78,6 +78,9 @@ export NPRACH_CHANNEL_BLOCK ?= 1.0
 # (runs/unit_seeds.rst).
 export NPRACH_OPEN_CHANNELS ?=
 export NPRACH_UNIT_SEEDS ?=
+# Units that flow/unit_fences.tcl fences into their channels for global
+# placement only (gather, accumulate); their channels must be open.
+export NPRACH_UNIT_FENCES ?=
 export POST_GLOBAL_PLACE_TCL = $(NPRACH_ROOT)/flow/gpl_post.tcl
 export NPRACH_SCAN_CHAINS = 4
 
