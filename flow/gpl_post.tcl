@@ -1,3 +1,7 @@
+# UNIT FENCES
+# Before the interface registers are released, so that they stay at their pins.
+source $::env(NPRACH_ROOT)/flow/unit_fences.tcl
+
 # SRAM INTERFACE REGISTERS
 # They are held at their pins through global placement only, so that
 # legalization and repair may still move them.
@@ -9,21 +13,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "gpl_post: $released SRAM interface registers released"
-
-# UNIT FENCES
-# They guide global placement only (flow/unit_fences.tcl).
-set removed 0
-foreach region [[ord::get_db_block] getRegions] {
-  if {[string match fence_* [$region getName]]} {
-    foreach group [$region getGroups] {
-      odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-    incr removed
-  }
-}
-if {$removed > 0} {
-  puts "gpl_post: $removed unit fences removed"
-}
 
 source $::env(NPRACH_ROOT)/flow/scan_stitch.tcl

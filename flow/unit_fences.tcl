@@ -5,14 +5,17 @@ source $::env(NPRACH_ROOT)/flow/nprach_util.tcl
 # accumulate pipelines over both ends of the die, where the band and the end
 # channels have room, so that their nets to the group memories and to the
 # accumulator memories cross the macro row (Units set in their channels
-# record). Here each named unit gets an exclusive region for global placement
-# only: the gather and the hop generator the channel between u_group_mem1
-# and u_acc_mem_i0, each pair of accumulate pipelines the channel between its
-# two memories, both full height (the band above the channel included). The
-# regions are removed after global placement (flow/gpl_post.tcl), so that
-# legalization, the tree and repair are as before. The fenced channels must be
-# open to placement (NPRACH_OPEN_CHANNELS). Off unless NPRACH_UNIT_FENCES
-# names units (gather, accumulate).
+# record). After global placement, and before the chains are stitched by
+# location, each named unit is moved into its channel: the gather and the hop
+# generator into the channel between u_group_mem1 and u_acc_mem_i0, each pair
+# of accumulate pipelines with the logic of its two memories' interfaces into
+# the channel between those memories. The move maps each cell's rank
+# in x and in y onto the channel's width and height, so the placer's order
+# inside the unit stays; legalization then makes the sites legal. Global placement's own regions
+# cannot do this: with the macros outside a region, this OpenROAD counts
+# their area as fixed area inside it, gets a negative utilization and stops
+# with GPL-0304 or leaves the region unspread (trials kA to kC). Off unless
+# NPRACH_UNIT_FENCES names units (gather, accumulate).
 if {[string trim $::env(NPRACH_UNIT_FENCES)] eq ""} {
   puts "unit_fences: off (NPRACH_UNIT_FENCES is empty)"
   return
@@ -69,45 +72,82 @@ for {set pass 0} {$pass < 12 && [llength $pending] > 0} {incr pass} {
 }
 puts "unit_fences: [array size fence_unit] cells have a unit, [llength $pending] have none"
 
-# REGIONS
-# One exclusive region a fence: the channel east of the given macro, between
-# the halos, from the core's south edge to its north edge.
-proc fence_create {name west_macro units} {
+# MOVES
+# The fence is the channel east of the given macro, between the halos, from
+# the core's south edge to the macro's north edge or, for the narrow
+# accumulate channels, to the core's north edge, less a margin of 2 um. The
+# band above the gather's channel is left to the lanes, which fill it.
+proc fence_move {name west_macro units full_height} {
   upvar 1 block block halo halo core core fence_macro fence_macro fence_unit fence_unit
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
   set west [[$fence_macro($west_macro) getBBox] xMax]
   set east ""
   foreach {other macro} [array get fence_macro] {
     set x [[$macro getBBox] xMin]
     if {$x > $west && ($east eq "" || $x < $east)} { set east $x }
   }
-  set x0 [expr {$west + $halo}]
-  set x1 [expr {$east - $halo}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
+  set x0 [expr {$west + $halo + $margin}]
+  set x1 [expr {$east - $halo - $margin}]
+  set y0 [expr {[$core yMin] + $margin}]
+  set y1 [expr {[$core yMax] - $margin}]
+  if {!$full_height} {
+    set y1 [expr {[[$fence_macro($west_macro) getBBox] yMax] - $margin}]
+  }
+  set members {}
+  set xs {}
+  set ys {}
   set area 0.0
-  set dbu [$block getDbUnitsPerMicron]
   foreach {inst unit} [array get fence_unit] {
-    if {$unit ni $units || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    if {$unit ni $units || [$inst getPlacementStatus] ne "PLACED"} continue
     # Clock gates stay with the tree, which the project's script builds later.
     if {[string match *dlclkp* [[$inst getMaster] getName]]} continue
-    $group addInst $inst
-    incr members
+    lappend members $inst
+    set box [$inst getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
-  set box_area [expr {($x1 - $x0) / double($dbu) * ([$core yMax] - [$core yMin]) / double($dbu)}]
-  puts [format "unit_fences: %-12s %6d cells, %8.0f um2 in %8.0f um2 (%.0f%%) from x %.2f to %.2f um" \
-    $name $members $area $box_area [expr {100.0 * $area / $box_area}] \
-    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+  set count [llength $members]
+  if {$count == 0} {
+    utl::error FLW 930 "unit_fences: no placed cell of $units"
+  }
+  # Quantile map: the cell of rank r in x (in y) goes to r / count of the
+  # channel's width (height), which keeps the order and spreads evenly.
+  set by_x [lsort -integer -index 1 [lmap inst $members x $xs {list $inst $x}]]
+  set by_y [lsort -integer -index 1 [lmap inst $members y $ys {list $inst $y}]]
+  set rank 0
+  foreach entry $by_x {
+    set fx([lindex $entry 0]) [expr {($rank + 0.5) / $count}]
+    incr rank
+  }
+  set rank 0
+  foreach entry $by_y {
+    set fy([lindex $entry 0]) [expr {($rank + 0.5) / $count}]
+    incr rank
+  }
+  foreach inst $members {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {round($x0 + $fx($inst) * ($x1 - $x0 - $width))}]
+    set y [expr {round($y0 + $fy($inst) * ($y1 - $y0 - $height))}]
+    $inst setLocation $x $y
+  }
+  set ux0 [lindex $by_x 0 1]
+  set ux1 [lindex $by_x end 1]
+  set uy0 [lindex $by_y 0 1]
+  set uy1 [lindex $by_y end 1]
+  set box_area [expr {($x1 - $x0) / double($dbu) * ($y1 - $y0) / double($dbu)}]
+  puts [format "unit_fences: %-12s %6d cells, %8.0f um2 from (%.0f %.0f)-(%.0f %.0f) into (%.2f %.2f)-(%.2f %.2f) um, %.0f%% of it" \
+    $name $count $area [expr {$ux0 / double($dbu)}] [expr {$uy0 / double($dbu)}] [expr {$ux1 / double($dbu)}] [expr {$uy1 / double($dbu)}] \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {100.0 * $area / $box_area}]]
 }
 
 if {"gather" in $::env(NPRACH_UNIT_FENCES)} {
-  fence_create fence_gather u_group_mem1 {u_gather u_hop}
+  fence_move gather u_group_mem1 {u_gather u_hop} 0
 }
 if {"accumulate" in $::env(NPRACH_UNIT_FENCES)} {
-  fence_create fence_accum0 u_acc_mem_i0 {u_accum.g_memory[0] u_accum.g_memory[1] u_acc_mem_i0 u_acc_mem_q0}
-  fence_create fence_accum1 u_acc_mem_i1 {u_accum.g_memory[2] u_accum.g_memory[3] u_acc_mem_i1 u_acc_mem_q1}
+  fence_move accumulate0 u_acc_mem_i0 {u_accum.g_memory[0] u_accum.g_memory[1] u_acc_mem_i0 u_acc_mem_q0} 1
+  fence_move accumulate1 u_acc_mem_i1 {u_accum.g_memory[2] u_accum.g_memory[3] u_acc_mem_i1 u_acc_mem_q1} 1
 }
