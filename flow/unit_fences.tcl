@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set plain [string map {\\ {}} [$inst getName]]
   if {[string first "\$_" $plain] >= 0 && [regexp $unit_pattern $plain -> unit]} {
+    # The read port's address and select registers of an accumulator memory
+    # take the search's logic, which stays where placement put it.
+    if {[regexp {^u_acc_mem_[iq]\d\.(address1|select1_n)} $plain]} {
+      append unit .port1
+    }
     set fence_unit($inst) $unit
   } else {
     lappend pending $inst
