@@ -132,6 +132,7 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source $::env(NPRACH_ROOT)/flow/conb_padding.tcl
+source $::env(NPRACH_ROOT)/flow/channel_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

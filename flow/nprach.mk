@@ -81,10 +81,13 @@ export NPRACH_UNIT_SEEDS ?=
 # Units that flow/unit_fences.tcl fences into their channels for global
 # placement only (gather, accumulate); their channels must be open.
 export NPRACH_UNIT_FENCES ?=
+# 1: flow/channel_buffers.tcl sets repair buffers that would carry a net
+# across a macro in the band before each legalization after repair.
+export NPRACH_CHANNEL_BUFFERS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(NPRACH_ROOT)/flow/gpl_post.tcl
 export NPRACH_SCAN_CHAINS = 4
 
-export PRE_DETAIL_PLACE_TCL = $(NPRACH_ROOT)/flow/conb_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(NPRACH_ROOT)/flow/dpl_pre.tcl
 
 # CLOCK TREE
 # The constraints are read again after the tree, with the test inputs free so
