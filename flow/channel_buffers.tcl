@@ -6,8 +6,8 @@ source $::env(NPRACH_ROOT)/flow/nprach_util.tcl
 # are the channels and the die's ends. A chain of such buffers then has pins
 # below the macros' top on both sides of a macro, and global route runs it
 # straight across the macro, where met1 to met4 have no room: on route-7's
-# tree database, 765 nets had pins below the macros' top on both sides of a
-# macro, with 1,146 of their pins on repair buffers (Units fenced into their
+# tree database, 768 nets had pins below the macros' top on both sides of a
+# macro, with 1,171 of their pins on repair buffers (Units fenced into their
 # channels record). Before each legalization after repair, every buffer that
 # repair inserted and that lies below the macros' top, on a net with a pin
 # below the top on the other side of a macro, is set in the band above, at

@@ -561,6 +561,96 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - kD (trial)
+     - 7c7e41a, gather and accumulate moved into their channels
+     - global route after the tree, without repair
+     - -0.35 after the tree
+     - -0.43
+     - +0.06
+     - 21,756
+     - not run
+     - 53,407
+     - 459,691
+   * - kE (trial)
+     - 7c7e41a, accumulate moved into its channels
+     - global route after the tree, without repair
+     - -0.21 after the tree
+     - -0.39
+     - +0.07
+     - 7,864
+     - not run
+     - 53,407
+     - 459,691
+   * - kJ (trial)
+     - 75a2df1, as kE without the read port's address logic
+     - global route after the tree, without repair
+     - -0.21 after the tree
+     - -0.34
+     - +0.08
+     - 12,324
+     - not run
+     - 53,407
+     - 459,691
+   * - kH (trial)
+     - 75a2df1, as kJ with ``u_group_mem1`` R90
+     - global route after the tree, without repair
+     - -0.18 after the tree
+     - -0.33
+     - +0.07
+     - 16,546
+     - not run
+     - 53,407
+     - 459,691
+   * - kI (trial)
+     - 75a2df1, ``u_group_mem1`` R90
+     - global route after the tree, without repair
+     - -0.33 after the tree
+     - -0.43
+     - +0.07
+     - 15,699
+     - not run
+     - 53,407
+     - 459,691
+   * - kM (trial)
+     - 1f9d60d, route-7's placement with repair buffers moved out of the macro row
+     - global route, stopped after 50 iterations
+     - -3.96 after the tree
+     - -52.89
+     - +0.08
+     - 27,826 in the report after 50
+     - not run
+     - 53,407
+     - 459,691
+   * - kN (trial)
+     - 1f9d60d, kE's placement with repair buffers moved out of the macro row
+     - global route, stopped after 60 iterations
+     - -0.21 after the tree
+     - -0.30
+     - +0.07
+     - 23,039 in the report after 60
+     - not run
+     - 53,407
+     - 459,691
+   * - kK (trial)
+     - 75a2df1, macro gaps 60 40 40 60 344 60 40 60, the 344 um channel open
+     - global route after the tree, without repair
+     - -0.17 after the tree
+     - -0.73
+     - +0.07
+     - 2,945
+     - not run
+     - 53,407
+     - 459,691
+   * - kL (trial)
+     - 75a2df1, kK with the accumulate fences
+     - global route, stopped after 70 iterations
+     - -0.49 after the tree
+     - -3.86
+     - +0.07
+     - 8,085 in the report after 70
+     - not run
+     - 53,407
+     - 459,691
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of
@@ -568,11 +658,12 @@ LANES, Placement timing at the slow corner, Legalization and routability
 mode, Clock tree and global route, Routing and sign-off, Trials after route-2,
 Revised outline: clock tree and global route, Clean-checkout sign-off,
 Synthesis with adder cells, Interface registers and channel blockages, and
-Clock tree of our own, Units set in their channels, Route-7, and Repair on
-the routed database. From cts-1 on, WNS,
+Clock tree of our own, Units set in their channels, Route-7, Repair on
+the routed database, and Units fenced into their channels. From cts-1 on, WNS,
 TNS and hold are the flow's own figures after the tree and repair at ss and
 ff with placement parasitics and propagated clocks, and overflow is the
-global router's total. For route-2 and route-3 they are the sign-off's worst setup at ss
+global router's total (for trials stopped in global route, the sum of
+the last congestion report's entries). For route-2 and route-3 they are the sign-off's worst setup at ss
 and worst hold over both modes and all corners. place-strip-2 is the place
 report of the revised outline with the base's scan netlist, run at 2 threads.
 ``signoff.csv`` holds the figures that the sign-off of route-3 recorded.

@@ -31,8 +31,18 @@ minutes of global route at 8 threads). Global route is not yet clean, and
 no run was routed in detail after route-3: route-6 was stopped when its
 detailed routing began, and route-7 was stopped in the first iteration of
 detailed routing (101,438 violations at 20% of it), five hours and 44
-minutes after its start. Figures below name their run (records in
-`runs/`); route-3's stand where nothing later measured them.
+minutes after its start. Trials on route-7's netlist after it (Units fenced
+into their channels record) moved the accumulate pipelines and the gather
+into their channels after global placement, turned `u_group_mem1`, and
+moved repair buffers out of the macro row; none routed globally with less
+overflow than route-7, so each stays in the flow switched off. One trial
+changed only the macros' spacing, to one 344 um channel between
+`u_acc_mem_q0` and `u_acc_mem_i1` that holds a lane: global route after the
+tree overflowed 2,945 (trial kK, commit 75a2df1, `runs/kK_grt_congestion.png`),
+less than half of route-7's, with setup -0.17 ns after the tree. It is not
+yet the flow's floorplan: no clean-checkout run has used it. Figures
+below name their run (records in `runs/`); route-3's stand where nothing
+later measured them.
 
 ## Targets and results
 
@@ -49,7 +59,7 @@ minutes after its start. Figures below name their run (records in
 | clk setup at ss, placed | goal at placement -0.63 ns | -1.80 ns (305 endpoints), ideal clocks | route-6, 3a52637 |
 | Setup at ss after the tree | 0 ns | -0.26 ns, TNS -0.37 ns, placement estimates | route-6, 3a52637; route-7 repeats it |
 | Hold after the tree | 0 ns | +0.08 ns, placement estimates | route-6, 3a52637; route-7 repeats it |
-| Global route | no overflow | 6,073 after the tree (100 iterations; route-6 with 30: 10,170) | route-7, f624d93 |
+| Global route | no overflow | 6,073 after the tree (100 iterations; route-6 with 30: 10,170); 2,945 with a 344 um middle channel, without repair | route-7, f624d93; trial kK, 75a2df1 |
 | Setup at ss, repair at global route | 0 ns | -1.671 ns, 22 endpoints, TNS -2.8 ns (route-6: -0.542 ns, 31) | route-7, f624d93 |
 | Hold, repair at global route | 0 ns | +0.038 ns (route-6: -0.434 ns) | route-7, f624d93 |
 | Setup at ss, func, sign-off | 0 ns | -8.65 ns, 584 endpoints | route-3, cc02308 |
@@ -114,7 +124,25 @@ Open:
   placement density, wider end channels, 60 um in place of 40 between the
   group memories and virtual resizing in placement were each tried; none
   routed better, and two diverged in placement (trials gA to gE, g60,
-  route-7b).
+  route-7b). After route-7 (Units fenced into their channels record):
+  global placement's own regions fail on this OpenROAD (GPL-0304, trials kA
+  to kC); moving the accumulate pipelines into their channels after
+  placement cleared the east end but left 7,864 and 12,324 in two trials
+  (kE, kJ); the gather in its channel gave 21,756 (kD); `u_group_mem1`
+  turned R90 gave 15,699 (kI). Two trials that differ by some 50 cells
+  differ by about 4,500 units, so a single trial resolves only larger
+  changes. Most nets that global route runs across a macro are chains of
+  repair buffers that legalization sets in the channels at the macros'
+  height (768 nets with such pins on both sides of a macro on route-7's
+  tree database, 1,171 of their low pins on repair buffers);
+  `flow/channel_buffers.tcl` sets those buffers in the band; with it on,
+  route-7's placement lost 3.7 ns of setup after the tree (kM), and both
+  trials with it overflowed far more (kM, kN). Spacing the macros with one
+  344 um channel in the middle, open to placement, halved the overflow to
+  2,945 (kK); what is left lies over `u_acc_mem_q0`, mostly on the
+  accumulate's nets between the open channel and the cells west of it. Adopting that spacing
+  means deriving the channel widths again (Specification, Floorplan) and
+  placing the revised outline with it.
 - Timing: setup after placement misses by 1.80 ns with ideal clocks and by
   0.26 ns after the tree (route-6, repeated by route-7). At global route
   the detours around the overflow cost the ingest's read-modify-write sum
@@ -166,7 +194,9 @@ log. A clean clone of 3a52637 ran `.ci/run` with an empty HOME in 30
 minutes, 10 of 10 steps passed; the base's timing-driven global placement
 took 19 of them, so the aim of 20 minutes is not met. A clean clone of
 7510510 passed 10 of 10 in 68 minutes beside route-7 and three trials,
-with 44 of them in the base's global placement.
+with 44 of them in the base's global placement. A clean clone of 1f9d60d
+passed 10 of 10 in 63 minutes beside four trials (42 in the base's global
+placement).
 
 `make signoff` builds the base outline to GDS and runs `signoff run
 signoff/nprach.toml --record` with every check in both modes and corners,
