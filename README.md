@@ -38,7 +38,7 @@ moved repair buffers out of the macro row; none routed globally with less
 overflow than route-7, so each stays in the flow switched off. One trial
 changed only the macros' spacing, to one 344 um channel between
 `u_acc_mem_q0` and `u_acc_mem_i1` that holds a lane: global route after the
-tree overflowed 2,945 (trial kK, commit 75a2df1, `runs/kK_grt_congestion.png`),
+tree, before its repair, overflowed 2,945 (trial kK, commit 75a2df1, `runs/kK_grt_congestion.png`),
 less than half of route-7's, with setup -0.17 ns after the tree. It is not
 yet the flow's floorplan: no clean-checkout run has used it. Figures
 below name their run (records in `runs/`); route-3's stand where nothing
