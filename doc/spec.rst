@@ -898,9 +898,8 @@ Floorplan
 The outline is a strip about four times as long as it is tall. Its size is set
 from the synthesized cell area so that standard cells fill 41% of the area
 that macros and their halos leave free. The length is fixed by the macro row:
-seven turned SRAMs of 416.54 um and the channels (west end 100, 40 between the
-group memories, 200 for the gather, 60 between the others, east end 124) give
-3,620.20 um. The macros, their halos and the south channel take
+seven turned SRAMs of 416.54 um and 704 um of channels give 3,620.20 um
+(channel widths below). The macros, their halos and the south channel take
 2,270,750 um2. With 489,044 um2 of cells (the synthesized 459,691 of the
 frozen RTL plus the growth of scan flops) the height is
 (489,044 / 0.41 + 2,270,750) / 3,620.20 = 957.4 um in whole rows, an aspect
@@ -931,35 +930,58 @@ on the other.
 
    * - Region
      - Contents
-   * - West end
-     - input buffer and ingest, next to the west pins; port 0 registers of
+   * - West end (60 um)
+     - stream input registers next to the west pins; port 0 registers of
        ``u_group_mem0``
    * - ``u_group_mem0``, ``u_group_mem1``
-     - group memories, 40 um apart; the channel holds the port 1 registers
-       of ``u_group_mem0`` and the port 0 registers of ``u_group_mem1``
-   * - Gather channel (200 um)
-     - gather, hop generator, complex multipliers; port 1 registers of
+     - group memories; the channels west and east of ``u_group_mem1``
+       (40 um each) hold the port 1 registers of ``u_group_mem0`` and the
+       port 0 registers of ``u_group_mem1``, and the port 1 registers of
        ``u_group_mem1`` and ``u_acc_mem_i0``
    * - ``u_acc_mem_i0`` to ``u_acc_mem_q1``
-     - accumulators, 60 um apart. The channel between ``u_acc_mem_i0`` and
-       ``u_acc_mem_q0`` holds both memories' port 0 registers and accumulate
-       pipelines, and the one between ``u_acc_mem_i1`` and ``u_acc_mem_q1``
-       those of antenna 1. The middle channel holds the port 1 registers of
-       ``u_acc_mem_q0`` and ``u_acc_mem_i1`` and the search control.
+     - accumulators. The channel between ``u_acc_mem_i0`` and
+       ``u_acc_mem_q0`` (60 um) holds both memories' port 0 registers and
+       accumulate pipelines, and the one between ``u_acc_mem_i1`` and
+       ``u_acc_mem_q1`` (60 um) those of antenna 1.
+   * - Middle channel (344 um)
+     - between ``u_acc_mem_q0`` and ``u_acc_mem_i1``, open to placement: one
+       lane, the port 1 registers of ``u_acc_mem_q0`` and ``u_acc_mem_i1``,
+       and the search control; the clock trunk rises through it
    * - ``u_grid_mem``
-     - grid energies; the channel west of it holds the port 1 registers of
-       ``u_acc_mem_q1`` and the port 0 registers of ``u_grid_mem``
-   * - East end
-     - peak tracker, report FIFO, output registers; port 1 registers of
+     - grid energies; the channel west of it (40 um) holds the port 1
+       registers of ``u_acc_mem_q1`` and the port 0 registers of
        ``u_grid_mem``
+   * - East end (60 um)
+     - report FIFO and output registers; port 1 registers of ``u_grid_mem``
    * - North band (full length)
-     - the lanes, spread over the whole length in chain order, and the AHB
-       target at mid-length under the north pins
+     - the gather above the group memories, the other lanes, the peak tracker above the east end, and the AHB target at
+       mid-length under the north pins
    * - South channel (48 um)
      - routing only: the wires to the pins on the macros' south edges, and
        east-west wires between the channels' lower parts, which would
        otherwise cross the macros (global route after the tree: 9,950
        overflow against 19,534 with a 20 um channel, trials fH and fG)
+
+Channel widths follow from what each channel holds. A channel keeps a 10 um
+halo on each side and is about 777 um tall from the core edge to the halo
+above the macros. A port's registers (32 data, 9 address, 4 byte masks and
+the selects, as scan flops with their muxes) take about 2,000 um2, so two
+ports' registers fill about a quarter of a 40 um channel (20 um of rows,
+15,500 um2); 40 um is also the narrowest width that leaves tapped rows
+between two halos. An accumulate pair (two of the four accumulate pipelines,
+about 9,000 um2, and two ports' registers, together about 13,000 um2) fills
+a 60 um channel (40 um of rows, 31,000 um2) to under half. The two ends keep 60 um for the stream and port
+registers beside their pins. The other 344 um make one wide channel in the
+middle of the row: 324 um of rows, 0.24 mm2 free, which holds a lane (about
+80,000 um2) with the search control (21,000 um2) and the interface registers
+at about half, near the block's utilization. A lane there lies beside the
+port 1 registers of the accumulator memories that feed the search, so fewer of its nets run along
+the band above the macros, where east-west capacity is scarce. Global route
+after the tree overflowed 2,945 with these widths against 6,073 with the
+earlier ones (a 200 um gather channel, 100 and 124 um ends and 60 um
+elsewhere): trial kK against route-7 (Units fenced into their channels
+record). The gather, which the earlier plan held in the 200 um channel,
+is placed in the band above the group memories that it reads.
 
 Pins: streams centered on the west and east edges (met3), AHB and ``irq`` at
 mid-length of the north edge (met2), clocks, resets and scan at the mouths of

@@ -42,7 +42,13 @@ export NPRACH_STRIP_FRACTION = 0
 export NPRACH_DIE_MARGIN = 5.52 8.16
 export NPRACH_MACRO_ORDER = u_group_mem0 u_group_mem1 u_acc_mem_i0 u_acc_mem_q0 u_acc_mem_i1 u_acc_mem_q1 u_grid_mem
 export NPRACH_MACRO_ORIENT = MXR90 MXR90 R90 MXR90 R90 MXR90 MXR90
-export NPRACH_MACRO_GAPS = 100 40 200 60 60 60 60 124
+# Channels from west to east (Specification, Floorplan): 60 um at each end,
+# 40 or 60 um where a channel holds only the registers at two ports' pins or
+# an accumulate pair, and the rest, 344 um, between u_acc_mem_q0 and
+# u_acc_mem_i1, open to placement, where one lane sits. Global route after the
+# tree overflowed 2,945 with it against 6,073 with 100 40 200 60 60 60 60 124
+# (trial kK against route-7, runs/unit_fences.rst).
+export NPRACH_MACRO_GAPS = 60 40 40 60 344 60 40 60
 # The macros stand 50 um above the core edge (48 after the 6.9 um grid). The
 # south channel under them is kept from cells and carries east-west wires
 # between the channels' lower parts, which otherwise run through the macros:
@@ -71,12 +77,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NPRACH_ROOT)/flow/gpl_pre.tcl
 # those closed in full and 4,520 with the gather channel closed too
 # (runs/channel_blockages.rst).
 export NPRACH_CHANNEL_BLOCK ?= 1.0
-# Macros (wrapper names) whose channel to the east stays open to placement,
-# and units whose registers flow/unit_seeds.tcl sets in their channels
-# (gather, accumulate). Both empty: trial gD routed worse with them, and gA
-# and gE were stopped when placement filled the channel or diverged
-# (runs/unit_seeds.rst).
-export NPRACH_OPEN_CHANNELS ?=
+# Macros (wrapper names) whose channel to the east stays open to placement:
+# the middle channel, which holds a lane. Units whose registers
+# flow/unit_seeds.tcl sets in their channels (gather, accumulate): none, since
+# trial gD routed worse with them, and gA and gE were stopped when placement
+# filled the channel or diverged (runs/unit_seeds.rst).
+export NPRACH_OPEN_CHANNELS ?= u_acc_mem_q0
 export NPRACH_UNIT_SEEDS ?=
 # Units that flow/unit_fences.tcl fences into their channels for global
 # placement only (gather, accumulate); their channels must be open.

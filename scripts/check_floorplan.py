@@ -184,15 +184,18 @@ def regions(block, placed, halo):
     boxes["west end"] = [(core.xMin(), core.yMin(), placed[0][3].xMin() - int(halo * dbu), top)]
     boxes["east end"] = [(placed[-1][3].xMax() + int(halo * dbu), core.yMin(), core.xMax(), top)]
     boxes["north band"] = [(core.xMin(), top, core.xMax(), core.yMax())]
-    channels = {"group channel": [], "gather channel": [], "accumulator channels": []}
+    # Channel regions of the Specification's region table, named by the macro
+    # west of each channel
+    names = {"u_group_mem0": "group channels", "u_group_mem1": "group channels",
+             "u_acc_mem_i0": "accumulate channels", "u_acc_mem_i1": "accumulate channels",
+             "u_acc_mem_q0": "middle channel", "u_acc_mem_q1": "grid channel"}
+    channels = {name: [] for name in dict.fromkeys(names.values())}
     for (_, west, _, box0), (_, east, _, box1) in zip(placed, placed[1:]):
         box = (box0.xMax() + int(halo * dbu), core.yMin(), box1.xMin() - int(halo * dbu), top)
-        if west == "u_group_mem0":
-            channels["group channel"].append(box)
-        elif west == "u_group_mem1":
-            channels["gather channel"].append(box)
-        else:
-            channels["accumulator channels"].append(box)
+        if west not in names:
+            fail(f"regions: no region for the channel east of {west}")
+            continue
+        channels[names[west]].append(box)
     boxes.update(channels)
     return boxes
 
