@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, and
 a second review of the plan followed. A third review covers the revised
-detection rule of the peak tracker. Each row below is a fault that was shown with a concrete case,
+detection rule of the peak tracker, and a fourth the floorplan with its middle
+channel. Each row below is a fault that was shown with a concrete case,
 the fix taken, and the test or run that covers it. Rows marked open are
 listed in signoff/pending or in the verification document with their reason.
 Of the covering runs, gate simulation and sign-off slack have not been run
@@ -488,3 +489,108 @@ signoff/pending and in the verification document.
        ``test_threshold_against_floor`` (negative floor) and
        ``test_abort_after_searched_occasion``. The bench cases and the test at
        the ports of ``nprach_peak`` are not written.
+
+Fourth review
+-------------
+
+The floorplan with the 344 um middle channel (Specification, Floorplan and
+Revised outline) was reviewed against the requirements and the
+specification alone, with no run or tool. These parts were recomputed and
+hold: the row length (3,619.78 um, 3,620.20 on the site grid), the core of
+352 rows and its aspect of 3.78, the die area, the utilization of 40.9% and
+47.1% on the specification's free area, the 16-row strip, every port's
+registers in the channel that its pins face, the channel fills, and the
+search time of 2.06 ms at 3 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The free area leaves out the 48 um strip under each macro
+       (122,231 um2), which the text called neither macro nor halo. Counted
+       as free, the base is at 37.1% and one eighth of the free area is 17
+       rows, not 16.
+     - high
+     - The specification now defines each macro's south halo as reaching
+       the core edge (the south channel, where no cell is placed), so the
+       41%, the 47% and the 16-row strip follow the requirements' "area that
+       macros and halos leave free". The halo's size is our reading; the
+       requirements do not give one.
+     - Floorplan check, utilization line of both outlines (CI).
+   * - P2
+     - The ingest reads each group memory on port 1 and writes it on port 0,
+       which face opposite channels, so its read word or sum (32 nets) crosses
+       each group memory, and the text gave it no region.
+     - medium
+     - The crossing is listed in the specification's Floorplan with the
+       other nets that must cross a macro. The RTL is frozen and the ingest
+       takes a beat every cycle, so it keeps both ports; the ingest is left
+       to placement in the west end and the band above the group memories.
+     - Global route overflow (open, F5).
+   * - P3
+     - The search reads ``u_acc_mem_i0`` and ``u_acc_mem_q1`` on port 1,
+       whose pins face channels two macros away from the middle channel:
+       about 42 nets each cross two macros, and the lanes' energies cross
+       two more to the grid memory.
+     - medium
+     - Listed in the specification's Floorplan. Trial kO turns
+       ``u_acc_mem_i0`` to MXR90 and ``u_acc_mem_q1`` to R90, so that their
+       read ports face the channels beside ``u_acc_mem_q0`` and
+       ``u_acc_mem_i1``, one macro from the middle channel.
+     - Trial kO at global route (Units fenced into their channels record).
+   * - P4
+     - The revised outline's 43.52 um come out of the band, which shrinks
+       from 216.3 to 172.8 um; the band's density rises from about 41% to
+       about 51% by estimate.
+     - medium
+     - None in the plan yet. The floorplan check holds every region of the
+       revised outline to the specification's 70% after placement.
+     - Floorplan check on the revised outline (CI).
+   * - P5
+     - Stream pins "centered" on the west and east edges would move
+       21.76 um on the shorter revised die, which the requirements forbid.
+     - medium
+     - The specification now centres them on the base outline's edges, and
+       the revised outline keeps every west, east and south pin's position.
+     - Floorplan check's pin comparison with the base (CI).
+   * - P6
+     - The channel height was given as 777 um; the row gives
+       48 + 683.1 + 10 = 741.1 um.
+     - low
+     - The derivation uses 741 um.
+     - Specification text.
+   * - P7
+     - 50 um set down to the 6.9 um grid is not 48 um.
+     - low
+     - The text gives 47.84 um (the macro grid starts at 0.8 um) and says
+       that the area counts the 50 um that the outline script asks for.
+     - Floorplan check, macro row line.
+   * - P8
+     - The port register estimate counted write masks, which are tied high.
+     - low
+     - Left out of the count.
+     - Specification text.
+   * - P9
+     - The overflow figures quoted (9,950, 6,073, 2,945) come from different
+       trials and none is zero.
+     - low
+     - Each figure names its trial and record; zero overflow is the gate and
+       stays open (F5).
+     - Global route overflow (open, F5).
+   * - P10
+     - The south pins were placed at "the middle channels", plural.
+     - low
+     - Named as the one middle channel.
+     - Floorplan check, pin line.
+   * - P11
+     - The revised outline was said to be derived from the cell area; at
+       47% that gives 337 rows, the strip gives 336.
+     - low
+     - Derived from the strip only.
+     - Floorplan check, utilization line of the revised outline (CI).

@@ -897,10 +897,13 @@ Floorplan
 
 The outline is a strip about four times as long as it is tall. Its size is set
 from the synthesized cell area so that standard cells fill 41% of the area
-that macros and their halos leave free. The length is fixed by the macro row:
+that macros and their halos leave free. A macro's halo is 10 um on its west,
+east and north sides. On its south side it reaches down to the core edge,
+and this south halo is the south channel, where no cell is placed. The length is fixed by the macro row:
 seven turned SRAMs of 416.54 um and 704 um of channels give 3,620.20 um
-(channel widths below). The macros, their halos and the south channel take
-2,270,750 um2. With 489,044 um2 of cells (the synthesized 459,691 of the
+(channel widths below). The macros and their halos take
+7 x 436.54 x (50 + 683.1 + 10) = 2,270,750 um2, counted with the 50 um that
+the outline script asks for. With 489,044 um2 of cells (the synthesized 459,691 of the
 frozen RTL plus the growth of scan flops) the height is
 (489,044 / 0.41 + 2,270,750) / 3,620.20 = 957.4 um in whole rows, an aspect
 of 3.8, and the band above the macros is about 217 um tall. The die,
@@ -909,8 +912,9 @@ The revised outline removes a strip of one eighth of the free area,
 1,195,374 / 8 / 3,620.20 = 41.3 um, rounded up to 16 rows (43.52 um), from the
 north edge, and the cells then fill 47.1% of what is left. The SRAMs are too long for one row in
 their normal orientation (7 x 683 um) and too tall for two rows, so they stand
-in one row turned by 90 degrees (416.5 um wide, 683.1 um tall), 48 um above
-the south core edge (50 um, set down to the 6.9 um grid), in data-flow order
+in one row turned by 90 degrees (416.5 um wide, 683.1 um tall), 47.84 um
+above the south core edge (50 um, set down to the macro grid of 6.9 um from
+0.8 um), in data-flow order
 from west to east. Logic sits in a
 band along the north edge, in the channels between macros and at both ends.
 
@@ -954,8 +958,9 @@ on the other.
    * - East end (60 um)
      - report FIFO and output registers; port 1 registers of ``u_grid_mem``
    * - North band (full length)
-     - the gather above the group memories, the other lanes, the peak tracker above the east end, and the AHB target at
-       mid-length under the north pins
+     - the gather above the group memories, the other lanes, the peak
+       tracker above the east end, and the AHB target at mid-length under
+       the north pins
    * - South channel (48 um)
      - routing only: the wires to the pins on the macros' south edges, and
        east-west wires between the channels' lower parts, which would
@@ -963,29 +968,40 @@ on the other.
        overflow against 19,534 with a 20 um channel, trials fH and fG)
 
 Channel widths follow from what each channel holds. A channel keeps a 10 um
-halo on each side and is about 777 um tall from the core edge to the halo
-above the macros. A port's registers (32 data, 9 address, 4 byte masks and
-the selects, as scan flops with their muxes) take about 2,000 um2, so two
-ports' registers fill about a quarter of a 40 um channel (20 um of rows,
-15,500 um2); 40 um is also the narrowest width that leaves tapped rows
-between two halos. An accumulate pair (two of the four accumulate pipelines,
+halo on each side and is 741 um tall from the core edge to the halo above
+the macros. A port's registers (32 data, 9 address and the selects, as scan
+flops) take about 2,000 um2, so two ports' registers fill about a quarter of
+a 40 um channel (20 um of rows, 14,800 um2). 40 um is also the narrowest
+width that leaves tapped rows between two halos. An accumulate pair (two of the four accumulate pipelines,
 about 9,000 um2, and two ports' registers, together about 13,000 um2) fills
-a 60 um channel (40 um of rows, 31,000 um2) to under half. The two ends keep 60 um for the stream and port
-registers beside their pins. The other 344 um make one wide channel in the
+a 60 um channel (40 um of rows, 29,600 um2) to 44%. The two ends keep 60 um
+for the stream and port registers beside their pins. The other 344 um make one wide channel in the
 middle of the row: 324 um of rows, 0.24 mm2 free, which holds a lane (about
 80,000 um2) with the search control (21,000 um2) and the interface registers
 at about half, near the block's utilization. A lane there lies beside the
-port 1 registers of the accumulator memories that feed the search, so fewer of its nets run along
-the band above the macros, where east-west capacity is scarce. Global route
+port 1 registers of ``u_acc_mem_q0`` and ``u_acc_mem_i1``, so fewer of its
+nets run along the band above the macros, where east-west capacity is
+scarce. Global route
 after the tree overflowed 2,945 with these widths against 6,073 with the
 earlier ones (a 200 um gather channel, 100 and 124 um ends and 60 um
 elsewhere): trial kK against route-7 (Units fenced into their channels
 record). The gather, which the earlier plan held in the 200 um channel,
 is placed in the band above the group memories that it reads.
 
-Pins: streams centered on the west and east edges (met3), AHB and ``irq`` at
-mid-length of the north edge (met2), clocks, resets and scan at the mouths of
-the middle channels on the south edge (met2). Signals route on met1 to met4.
+Some nets must cross a macro, through the band or the south channel,
+because a turned macro's two ports face opposite channels:
+
+- the ingest's read word and sum at each group memory (32 nets each), since
+  it reads on port 1 and writes on port 0
+- the read words of ``u_acc_mem_i0`` and ``u_acc_mem_q1`` with their port 1
+  addresses and selects (about 42 nets each), which cross two macros to the
+  search in the middle channel
+- the lanes' energies and the grid memory's addresses and selects, which
+  cross ``u_acc_mem_i1`` and ``u_acc_mem_q1`` to the grid memory
+
+Pins: streams centered on the west and east edges of the base outline (met3),
+AHB and ``irq`` at mid-length of the north edge (met2), clocks, resets and
+scan at the mouth of the middle channel on the south edge (met2). Signals route on met1 to met4.
 Only met1 and met3 run east-west, and met4 is blocked over the macros, so the
 band's east-west capacity is the scarce resource.
 
@@ -1015,7 +1031,8 @@ new edge.
 
 The revised outline places the base's scan-inserted netlist, as written after
 the chains are stitched, so that its chains and register names stay as they
-are. The outline is derived from the base's cell area.
+are. The outline is the base's without the north strip (Floorplan), and
+every pin of the west, east and south edges keeps the base's position.
 
 RTL freeze
 ----------
