@@ -946,7 +946,8 @@ on the other.
      - accumulators. The channel between ``u_acc_mem_i0`` and
        ``u_acc_mem_q0`` (60 um) holds both memories' port 0 registers and
        accumulate pipelines, and the one between ``u_acc_mem_i1`` and
-       ``u_acc_mem_q1`` (60 um) those of antenna 1.
+       ``u_acc_mem_q1`` (60 um) those of antenna 1. Both are open to
+       placement, so that the pipelines can sit beside their registers.
    * - Middle channel (344 um)
      - between ``u_acc_mem_q0`` and ``u_acc_mem_i1``, open to placement: one
        lane, the port 1 registers of ``u_acc_mem_q0`` and ``u_acc_mem_i1``,

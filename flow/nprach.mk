@@ -78,11 +78,16 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NPRACH_ROOT)/flow/gpl_pre.tcl
 # (runs/channel_blockages.rst).
 export NPRACH_CHANNEL_BLOCK ?= 1.0
 # Macros (wrapper names) whose channel to the east stays open to placement:
-# the middle channel, which holds a lane. Units whose registers
+# the middle channel, which holds a lane, and the two accumulate channels,
+# where the accumulate pipelines can then sit beside their port 0 registers.
+# With only the middle channel open, all four pipelines lay in it, and about 75
+# nets of each ran across u_acc_mem_q0 or u_acc_mem_i1 to their registers:
+# global route after the tree overflowed 601 with the accumulate channels open
+# against 2,945 (trial kQ against route-8). Units whose registers
 # flow/unit_seeds.tcl sets in their channels (gather, accumulate): none, since
 # trial gD routed worse with them, and gA and gE were stopped when placement
 # filled the channel or diverged (runs/unit_seeds.rst).
-export NPRACH_OPEN_CHANNELS ?= u_acc_mem_q0
+export NPRACH_OPEN_CHANNELS ?= u_acc_mem_i0 u_acc_mem_q0 u_acc_mem_i1
 export NPRACH_UNIT_SEEDS ?=
 # Units that flow/unit_fences.tcl fences into their channels for global
 # placement only (gather, accumulate); their channels must be open.
