@@ -651,6 +651,76 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - route-8 base
+     - c8a2704, the 344 um middle channel
+     - detailed route, stopped in pin access
+     - -2.127 after repair at global route (-0.17 after the tree)
+     - -473 (-0.73 after the tree)
+     - -0.051
+     - 2,945
+     - not run
+     - 53,407
+     - 459,691
+   * - kO (trial)
+     - c8a2704, ``u_acc_mem_i0`` MXR90 and ``u_acc_mem_q1`` R90, gaps 60 40 60 60 304 60 60 60
+     - global route after the tree, without repair
+     - -0.16 after the tree
+     - -0.59
+     - +0.07
+     - 5,519
+     - not run
+     - 53,407
+     - 459,691
+   * - kP (trial)
+     - c8a2704, routability-driven placement
+     - global route after the tree, without repair
+     - -0.45 after the tree
+     - -1.59
+     - +0.07
+     - 8,183
+     - not run
+     - 53,407
+     - 459,691
+   * - kS (trial)
+     - c8a2704, revised outline, kK's netlist and outline
+     - global route after the tree, without repair
+     - -0.34 after the tree
+     - -2.62
+     - +0.08
+     - 25,940
+     - not run
+     - 53,407
+     - 459,691
+   * - kQ (trial)
+     - c8a2704, accumulate channels open to placement
+     - global route after the tree, without repair
+     - -0.58 after the tree
+     - -0.93
+     - +0.07
+     - 601
+     - not run
+     - 53,407
+     - 459,691
+   * - kR (trial)
+     - c8a2704, ``u_acc_mem_q0`` R90 and ``u_acc_mem_i1`` MXR90
+     - global route after the tree, without repair
+     - -0.21 after the tree
+     - -0.99
+     - +0.08
+     - 6,133
+     - not run
+     - 53,407
+     - 459,691
+   * - kT (trial)
+     - c8a2704, kR with the accumulate channels open
+     - global route, stopped after 50 iterations
+     - -0.10 after the tree
+     - -0.38
+     - +0.08
+     - 4,468 in the report after 50
+     - not run
+     - 53,407
+     - 459,691
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of
@@ -659,7 +729,8 @@ mode, Clock tree and global route, Routing and sign-off, Trials after route-2,
 Revised outline: clock tree and global route, Clean-checkout sign-off,
 Synthesis with adder cells, Interface registers and channel blockages, and
 Clock tree of our own, Units set in their channels, Route-7, Repair on
-the routed database, and Units fenced into their channels. From cts-1 on, WNS,
+the routed database, Units fenced into their channels, and Accumulate
+pipelines beside their memories. From cts-1 on, WNS,
 TNS and hold are the flow's own figures after the tree and repair at ss and
 ff with placement parasitics and propagated clocks, and overflow is the
 global router's total (for trials stopped in global route, the sum of

@@ -18,31 +18,21 @@ whole sign-off is run route-3 (clean checkout of cc02308, picture above),
 whose misses stand in `signoff/pending`. Since then the RTL was reopened and
 frozen again at aff1de6 (adder-cell synthesis with split lane products and a
 shared squarer, a register at every SRAM pin, the one-pass tracker), which
-halves the netlist (53,407 cells against 92,668). The flow closes the
-channels between the macros to global placement, builds the project's own
-clock tree, sets every SRAM pin's register beside it, and stands the macros
-48 um above the core edge so that the south channel under them carries
-east-west wires. Global route after the tree and its repair fell from
-route-4's 24,169 overflow to 16,690 with the own tree (route-5, clean
-checkout of 2e93e7a) and to 10,170 with the south channel (route-6, clean
-checkout of 3a52637, 30 congestion iterations) and to 6,073 with the 100
-iterations that the flow now runs (route-7, clean checkout of f624d93, 52
-minutes of global route at 8 threads). Global route is not yet clean, and
-no run was routed in detail after route-3: route-6 was stopped when its
-detailed routing began, and route-7 was stopped in the first iteration of
-detailed routing (101,438 violations at 20% of it), five hours and 44
-minutes after its start. Trials on route-7's netlist after it (Units fenced
-into their channels record) moved the accumulate pipelines and the gather
-into their channels after global placement, turned `u_group_mem1`, and
-moved repair buffers out of the macro row; none routed globally with less
-overflow than route-7, so each stays in the flow switched off. One trial
-changed only the macros' spacing, to one 344 um channel between
-`u_acc_mem_q0` and `u_acc_mem_i1` that holds a lane: global route after the
-tree, before its repair, overflowed 2,945 (trial kK, commit 75a2df1, `runs/kK_grt_congestion.png`),
-less than half of route-7's, with setup -0.17 ns after the tree. It is not
-yet the flow's floorplan: no clean-checkout run has used it. Figures
-below name their run (records in `runs/`); route-3's stand where nothing
-later measured them.
+halves the netlist (53,407 cells against 92,668). The flow sets every SRAM
+pin's register beside it, builds the project's own clock tree, and stands
+the macros 48 um above the core edge so that the south channel under them
+carries east-west wires. Global route after the tree fell from route-4's
+24,169 overflow to 6,073 in route-7 (clean checkout of f624d93). The
+floorplan now has one 344 um channel in the middle of the macro row, open
+to placement, where a lane sits (commit c8a2704): route-8, a clean checkout
+of that commit, overflowed 2,945. Its remaining overflow was the four
+accumulate pipelines, which placement had put in the middle channel away
+from their memories' port 0 registers; with the two accumulate channels
+open to placement too (commit 3bbd196), trial kQ overflowed 601
+(Accumulate pipelines beside their memories record,
+`runs/kQ_grt_congestion.png`). Global route is not yet clean, and no run
+was routed in detail after route-3. Figures below name their run (records
+in `runs/`); route-3's stand where nothing later measured them.
 
 ## Targets and results
 
