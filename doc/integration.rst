@@ -73,15 +73,16 @@ Physical view
   and the revised outline's 3,631.24 x 930.24 um, after a north strip of
   43.52 um is given to the neighbor. Stream pins are on met3 at the middle of
   the west and east edges, AHB and ``irq`` on met2 at mid-length of the north
-  edge, clocks, resets and scan on met2 at the mouths of the middle channels
+  edge, clocks, resets and scan on met2 at the mouth of the middle channel
   on the south edge. The revised outline keeps the west, east and south pins
   where they are, and the north pins keep their order and x position on the
   lower edge.
-- The seven SRAMs stand 48 um above the south core edge with a 10 um halo;
-  the south channel under them carries wires only.
-  The channels between them hold only the registers at the SRAM pins and
-  what legalization and repair put there; the logic is in the band along the
-  north edge and at both ends.
+- The seven SRAMs stand 47.84 um above the south core edge with a 10 um
+  halo; the south channel under them carries wires only. The channels
+  between them are 40 or 60 um wide, except the 344 um middle channel
+  between ``u_acc_mem_q0`` and ``u_acc_mem_i1``, which holds a lane. The
+  two 60 um accumulate channels are open to placement too; the rest of the
+  logic is in the band along the north edge and at both ends.
 - Scan has four chains of about 1,443 flops, stitched by placement, with
   ``scan_in[i]`` and ``scan_out[i]`` on the south edge; the ``hclk`` flops sit
   on one chain behind a lockup latch. In shift mode ``clk`` and ``hclk`` run

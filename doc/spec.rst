@@ -986,7 +986,9 @@ scarce. Global route
 after the tree overflowed 2,945 with these widths against 6,073 with the
 earlier ones (a 200 um gather channel, 100 and 124 um ends and 60 um
 elsewhere): trial kK against route-7 (Units fenced into their channels
-record). The gather, which the earlier plan held in the 200 um channel,
+record). With the two accumulate channels open to placement as well, it
+overflowed 601 (trial kQ and route-9, Accumulate pipelines beside their
+memories record). The gather, which the earlier plan held in the 200 um channel,
 is placed in the band above the group memories that it reads.
 
 Some nets must cross a macro, through the band or the south channel,

@@ -84,6 +84,9 @@ repair (100 congestion iterations), at 4 threads beside route-8.
 - kS is the revised outline with kK's spacing (base netlist and outline of
   kK). It overflowed 25,940 at 64.62% usage, against 27,762 for strip-7;
   met1 (15,056) and met2 (8,301) carry most of it, over the same macros.
+  kU is the same with kQ's open accumulate channels (kQ's netlist and
+  outline): 25,987 in the report after 30 iterations, against kS's 23,526
+  there.
 - kQ opens the two accumulate channels to placement
   (``NPRACH_OPEN_CHANNELS`` u_acc_mem_i0 u_acc_mem_q0 u_acc_mem_i1). The
   pipeline of ``u_acc_mem_i0`` moved beside its registers; the other three
@@ -152,7 +155,18 @@ repair (100 congestion iterations), at 4 threads beside route-8.
      - 6,133
      - 4,468 after 50
 
-kQ's setting is the flow's from commit 3bbd196.
+kQ's setting is the flow's from commit 3bbd196. Route-9 is ``make signoff
+FLOW_CORES=8`` on a clean clone of that commit with an empty HOME. It
+repeated kQ to the unit through global route: legalized HPWL 2,372,550,
+setup -0.58 ns after the tree (TNS -0.93 ns), hold +0.07 ns, and 601
+overflow at 43.71% usage after 30 minutes of global route.
+
+A second global route of route-8's repaired database, made by hand with the
+flow's layer adjustments to read its paths, gave -2.61 ns (TNS -264 ns);
+its worst path runs from lane 1's sum register through the energy clipping
+logic to ``g_lane[1].u_lane.energy_clipped``, with 0.96 ns of scan-flop
+setup at ss. The misses after repair at global route are therefore not all
+detours; the lanes' and the peak tracker's deep logic miss too.
 
 Not checked in this record: no trial was repaired at global route or routed
 in detail, and no sign-off check ran on any of them.

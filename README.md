@@ -44,11 +44,11 @@ in `runs/`); route-3's stand where nothing later measured them.
 | Correlator lanes | 3 to 5, nearest 38,000 cells | 3 (a lane is about 11,000 cells) | sHM3, aff1de6 |
 | Cells | about 38,000 (estimate), locked ceiling 76,000 | 53,407 synthesized, 459,691 um2 | route-6, 3a52637 |
 | Base outline, utilization | 41% | core 3,620.20 x 957.44 um, sized for 40.9% | route-6, 3a52637 |
-| Revised outline, utilization | 47% | core 3,620.20 x 913.92 um, sized for 47.1%; band 68.2% after placement | CI, 3a52637 |
+| Revised outline, utilization | 47% | core 3,620.20 x 913.92 um, sized for 47.1%; band 58.1% after placement | CI, 3bbd196 |
 | Die area | goal 3,565,600 um2 | 3,535,956 um2 (3,631.24 x 973.76 um) | route-6, 3a52637 |
 | clk setup at ss, placed | goal at placement -0.63 ns | -1.80 ns (305 endpoints), ideal clocks | route-6, 3a52637 |
-| Setup at ss after the tree | 0 ns | -0.26 ns, TNS -0.37 ns, placement estimates | route-6, 3a52637; route-7 repeats it |
-| Hold after the tree | 0 ns | +0.08 ns, placement estimates | route-6, 3a52637; route-7 repeats it |
+| Setup at ss after the tree | 0 ns | -0.58 ns, TNS -0.93 ns, placement estimates (route-8: -0.17 ns) | route-9, 3bbd196 |
+| Hold after the tree | 0 ns | +0.07 ns, placement estimates | route-9, 3bbd196 |
 | Global route | no overflow | 6,073 after the tree (100 iterations; route-6 with 30: 10,170); 2,945 with a 344 um middle channel, without repair | route-7, f624d93; trial kK, 75a2df1 |
 | Setup at ss, repair at global route | 0 ns | -1.671 ns, 22 endpoints, TNS -2.8 ns (route-6: -0.542 ns, 31) | route-7, f624d93 |
 | Hold, repair at global route | 0 ns | +0.038 ns (route-6: -0.434 ns) | route-7, f624d93 |
@@ -71,7 +71,7 @@ in `runs/`); route-3's stand where nothing later measured them.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (Verification, Mutant survivors) | sign-off mutants, aff1de6 |
 | Scan shift | every chain | 4 chains of about 1,443 flops pass on the placed netlist | CI, 3a52637 |
 | Clock report (own script) | SDC's 0.75 ns on clock paths | clock-tree slew 2.86 ns at ss, so it fails | route-3, cc02308 |
-| Regions | per-region densities of the plan | PASS after placement on both outlines | CI, 3a52637 |
+| Regions | per-region densities of the plan | PASS after placement on both outlines | CI, 3bbd196 |
 | Hand-off views read back | LEF, Liberty, GDS, pins agree with the layout | 19 checks pass, hold at ahb_hrdata fails at every corner | route-3 database, Hand-off read-back |
 | No unknown control output after reset | four-state simulation | PASS | CI, 3a52637 |
 
@@ -83,16 +83,16 @@ rare sidelobe in noise (Design review, Third review).
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, review table with three reviews, bit-exact
+- Specification, interface, review table with four reviews, bit-exact
   reference model with 16 generated cases. The RTL is frozen at aff1de6
   (Specification, RTL freeze).
 - Full-size RTL of every unit, `LANES` = 3. The self-checking testbench
   passes every run on the RTL; coverage and mutants pass.
 - Synthesis with the platform's adder cells and Kogge-Stone adders
   (Synthesis with adder cells record), registers at every SRAM pin set
-  beside their pins, those of the south pins in the nearer channel,
-  channels closed to global placement (Interface registers and channel
-  blockages record), macros 48 um above the core edge with a south channel
+  beside their pins, those of the south pins in the nearer channel, the
+  channels that hold only interface registers closed to global placement
+  (Interface registers and channel blockages record), macros 48 um above the core edge with a south channel
   for east-west wires (Units in their channels record).
 - Constraints for `func` and `shift`, and the flow copy with the test inputs
   free.
@@ -102,39 +102,25 @@ Closed:
 
 Open:
 - Routability (Design review, F5). Global route after the tree still
-  overflows: 6,073 in route-7 with 100 congestion iterations (10,170 in
-  route-6 with 30). What is left runs east-west across the two group
-  memories and the grid memory, between the die's ends and the channels
-  beside them, and in the band's corners at both ends (Route-7 record,
-  `runs/route7_grt_congestion.png`). Traced on trial fH, 4,388 of its 5,872
-  lie inside the macros, the largest share on the group memories' read
-  data to the gather, which sits at the west end (Units set in their
-  channels record). Setting the gather and the accumulate pipelines into
-  their channels by script, opening channels to placement, a higher
-  placement density, wider end channels, 60 um in place of 40 between the
-  group memories and virtual resizing in placement were each tried; none
-  routed better, and two diverged in placement (trials gA to gE, g60,
-  route-7b). After route-7 (Units fenced into their channels record):
-  global placement's own regions fail on this OpenROAD (GPL-0304, trials kA
-  to kC); moving the accumulate pipelines into their channels after
-  placement cleared the east end but left 7,864 and 12,324 in two trials
-  (kE, kJ); the gather in its channel gave 21,756 (kD); `u_group_mem1`
-  turned R90 gave 15,699 (kI). Two trials that differ by some 50 cells
-  differ by about 4,500 units, so a single trial resolves only larger
-  changes. Most nets that global route runs across a macro are chains of
-  repair buffers that legalization sets in the channels at the macros'
-  height (768 nets with such pins on both sides of a macro on route-7's
-  tree database, 1,171 of their low pins on repair buffers);
-  `flow/channel_buffers.tcl` sets those buffers in the band; with it on,
-  route-7's placement lost 3.7 ns of setup after the tree (kM), and both
-  trials with it overflowed far more (kM, kN). Spacing the macros with one
-  344 um channel in the middle, open to placement, halved the overflow to
-  2,945 (kK); what is left lies over `u_acc_mem_q0`, mostly on the
-  accumulate's nets between the open channel and the cells west of it. Adopting that spacing
-  means deriving the channel widths again (Specification, Floorplan) and
-  placing the revised outline with it.
+  overflows. Route-7 left 6,073 across the group and grid memories and in
+  the band's corners (Route-7 record). Fences, turned memories, repair
+  buffers moved out of the macro row, a higher density, wider end channels
+  and routability-driven placement each routed worse (Units set in their
+  channels, Units fenced into their channels, and Accumulate pipelines
+  beside their memories records). One 344 um middle channel holding a lane
+  gave 2,945 (route-8), and opening the two accumulate channels, so that
+  the accumulate pipelines sit beside their memories' port 0 registers,
+  gave 601 (trial kQ, the flow's setting since 3bbd196). What is left is
+  three or four nets straight across `u_acc_mem_q0` and short runs in the
+  band above it (`runs/kQ_grt_congestion.png`). Two trials that differ by
+  some 50 cells differed by about 4,500 at route-7's level, so a single
+  trial resolves only large changes.
 - Timing: setup after placement misses by 1.80 ns with ideal clocks and by
-  0.26 ns after the tree (route-6, repeated by route-7). At global route
+  0.17 ns after the tree (route-8). After repair at global route route-8
+  missed by 2.127 ns at 672 endpoints; its worst path with placement
+  estimates is the peak tracker's threshold product, five full adders deep,
+  fed from the search in the middle channel (Accumulate pipelines beside
+  their memories record). At global route
   the detours around the overflow cost the ingest's read-modify-write sum
   at `u_group_mem1` 3.8 ns: -1.671 ns after repair in route-7 (22
   endpoints, TNS -2.8 ns), where the same path has +2.12 ns with placement
@@ -156,10 +142,12 @@ Open:
   route-4 and route-5.
 - Routing, DRC, LVS, antennas, IR drop, power, gate simulation and every
   sign-off check on the new netlist: no run has reached them since route-3.
-- The revised outline: with the new netlist it overflows 27,762 in global
-  route after the tree (trial strip-7, Revised outline: clock tree and
-  global route), against the base's 6,073, and has not been routed in
-  detail.
+- The revised outline: global route after the tree overflows 25,940 with
+  the middle channel (trial kS) and 25,987 after 30 iterations with the
+  accumulate channels open as well (trial kU), against 27,762 for route-7's
+  floorplan (strip-7), so the base's gains do not carry over to the 20%
+  lower band. Most of it runs across the macros on met1 and met2. It has
+  not been routed in detail.
 - Detection quality: the six model tests above.
 
 ## Tools
@@ -186,7 +174,9 @@ took 19 of them, so the aim of 20 minutes is not met. A clean clone of
 7510510 passed 10 of 10 in 68 minutes beside route-7 and three trials,
 with 44 of them in the base's global placement. A clean clone of 1f9d60d
 passed 10 of 10 in 63 minutes beside four trials (42 in the base's global
-placement).
+placement). A clean clone of
+3bbd196 passed 10 of 10 in 70 minutes beside route-9 and two trials (38 in
+the base's global placement).
 
 `make signoff` builds the base outline to GDS and runs `signoff run
 signoff/nprach.toml --record` with every check in both modes and corners,
