@@ -49,9 +49,9 @@ in `runs/`); route-3's stand where nothing later measured them.
 | clk setup at ss, placed | goal at placement -0.63 ns | -1.80 ns (305 endpoints), ideal clocks | route-6, 3a52637 |
 | Setup at ss after the tree | 0 ns | -0.58 ns, TNS -0.93 ns, placement estimates (route-8: -0.17 ns) | route-9, 3bbd196 |
 | Hold after the tree | 0 ns | +0.07 ns, placement estimates | route-9, 3bbd196 |
-| Global route | no overflow | 6,073 after the tree (100 iterations; route-6 with 30: 10,170); 2,945 with a 344 um middle channel, without repair | route-7, f624d93; trial kK, 75a2df1 |
-| Setup at ss, repair at global route | 0 ns | -1.671 ns, 22 endpoints, TNS -2.8 ns (route-6: -0.542 ns, 31) | route-7, f624d93 |
-| Hold, repair at global route | 0 ns | +0.038 ns (route-6: -0.434 ns) | route-7, f624d93 |
+| Global route | no overflow | 601 after the tree, before repair (route-8 with only the middle channel open: 2,945; route-7: 6,073) | route-9, 3bbd196 |
+| Setup at ss, repair at global route | 0 ns | -2.127 ns, 672 endpoints, TNS -473 ns (route-7: -1.671 ns, 22) | route-8, c8a2704 |
+| Hold, repair at global route | 0 ns | -0.051 ns (route-7: +0.038 ns) | route-8, c8a2704 |
 | Setup at ss, func, sign-off | 0 ns | -8.65 ns, 584 endpoints | route-3, cc02308 |
 | Setup at tt, func, sign-off | 0 ns | -0.077 ns, 2 endpoints | route-3, cc02308 |
 | Hold, func and shift, sign-off | 0 ns | ss -2.12, tt -1.27, ff -0.76 ns | route-3, cc02308 |
