@@ -721,6 +721,36 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - route-9 base
+     - 3bbd196, the accumulate channels open to placement
+     - global route, stopped in ``repair_timing``
+     - -3.247 in ``repair_timing`` at global route (-0.58 after the tree)
+     - -527 (-0.93 after the tree)
+     - +0.07 after the tree
+     - 601
+     - not run
+     - 53,407
+     - 459,691
+   * - kV (trial)
+     - 3bbd196, accumulate fences
+     - global route, stopped after 20 iterations
+     - -0.20 after the tree
+     - -0.72
+     - +0.07
+     - 5,608 in the report after 20
+     - not run
+     - 53,407
+     - 459,691
+   * - kU (trial)
+     - 3bbd196 settings, revised outline, kQ's netlist and outline
+     - global route after the tree, without repair
+     - -0.10 after the tree
+     - -0.30
+     - +0.04
+     - 23,876
+     - not run
+     - 53,407
+     - 459,691
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of

@@ -85,8 +85,8 @@ repair (100 congestion iterations), at 4 threads beside route-8.
   kK). It overflowed 25,940 at 64.62% usage, against 27,762 for strip-7;
   met1 (15,056) and met2 (8,301) carry most of it, over the same macros.
   kU is the same with kQ's open accumulate channels (kQ's netlist and
-  outline): 25,987 in the report after 30 iterations, against kS's 23,526
-  there.
+  outline): 23,876 at 62.53% usage (25,987 in the report after 30
+  iterations, against kS's 23,526 there).
 - kQ opens the two accumulate channels to placement
   (``NPRACH_OPEN_CHANNELS`` u_acc_mem_i0 u_acc_mem_q0 u_acc_mem_i1). The
   pipeline of ``u_acc_mem_i0`` moved beside its registers; the other three
@@ -106,6 +106,10 @@ repair (100 congestion iterations), at 4 threads beside route-8.
   --macro-row``), and the nets with a guide across ``u_acc_mem_q0`` from 32
   to 7. What is left (``kQ_grt_congestion.png``) is three or four nets
   straight across ``u_acc_mem_q0`` and short runs in the band above it.
+- kV is kQ with the accumulate pipelines moved into their channels after
+  global placement (``NPRACH_UNIT_FENCES`` accumulate). Setup after the
+  tree was -0.20 ns (TNS -0.72 ns), and global route stood at 5,608 in the
+  report after 20 iterations, against kQ's 645, when it was stopped.
 - kR turns ``u_acc_mem_q0`` to R90 and ``u_acc_mem_i1`` to MXR90, so that
   their port 0 faces the middle channel, where the pipelines lay. Those two
   pipelines then sat beside their registers, but the search's read words of
@@ -159,7 +163,23 @@ kQ's setting is the flow's from commit 3bbd196. Route-9 is ``make signoff
 FLOW_CORES=8`` on a clean clone of that commit with an empty HOME. It
 repeated kQ to the unit through global route: legalized HPWL 2,372,550,
 setup -0.58 ns after the tree (TNS -0.93 ns), hold +0.07 ns, and 601
-overflow at 43.71% usage after 30 minutes of global route.
+overflow at 43.71% usage after 30 minutes of global route. Repair at global
+route then went::
+
+    [INFO RSZ-0038] Inserted 425 buffers in 373 nets.
+    Took 1709 seconds: repair_design -verbose
+    [INFO RSZ-0094] Found 836 endpoints with setup violations.
+       0* | 0 |  0 |  0 | 0 | 0 | +0.0% | -4.609 | -529.0 | -772.1 | 836 | u_ingest.g_memory\[0\].p1_data\[2\]$_DFF_P_/D
+    1300* | 9 | 97 | 64 | 8 | 9 | +0.0% | -3.064 | -527.2 | -550.1 | 836 | u_ingest.rep\[0\]$_DFFE_PN0P_/D
+    1310* | 11 | 101 | 67 | 8 | 9 | +0.0% | -3.247 | -527.4 | -569.4 | 836 | u_ingest.rep\[0\]$_DFFE_PN0P_/D
+
+Route-9 was stopped there, in ``repair_timing``, for the landing. Its worst
+paths are the ingest's: from the input buffer's read pointer through the
+buffer's read multiplexer to the read-modify-write registers of
+``u_group_mem0``, which after the tree met with +0.35 ns on placement
+estimates through seven repair buffers. The narrower west end (60 um in
+place of 100) leaves the ingest in the band above the group memories, so
+this path is long before any detour.
 
 A second global route of route-8's repaired database, made by hand with the
 flow's layer adjustments to read its paths, gave -2.61 ns (TNS -264 ns);

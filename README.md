@@ -28,9 +28,10 @@ to placement, where a lane sits (commit c8a2704): route-8, a clean checkout
 of that commit, overflowed 2,945. Its remaining overflow was the four
 accumulate pipelines, which placement had put in the middle channel away
 from their memories' port 0 registers; with the two accumulate channels
-open to placement too (commit 3bbd196), trial kQ overflowed 601
-(Accumulate pipelines beside their memories record,
-`runs/kQ_grt_congestion.png`). Global route is not yet clean, and no run
+open to placement too (commit 3bbd196), trial kQ and route-9, a clean
+checkout of that commit, overflowed 601 (Accumulate pipelines beside their
+memories record, `runs/kQ_grt_congestion.png`). Repair at global route
+then left setup 2 to 3 ns short in both runs. Global route is not yet clean, and no run
 was routed in detail after route-3. Figures below name their run (records
 in `runs/`); route-3's stand where nothing later measured them.
 
@@ -50,7 +51,7 @@ in `runs/`); route-3's stand where nothing later measured them.
 | Setup at ss after the tree | 0 ns | -0.58 ns, TNS -0.93 ns, placement estimates (route-8: -0.17 ns) | route-9, 3bbd196 |
 | Hold after the tree | 0 ns | +0.07 ns, placement estimates | route-9, 3bbd196 |
 | Global route | no overflow | 601 after the tree, before repair (route-8 with only the middle channel open: 2,945; route-7: 6,073) | route-9, 3bbd196 |
-| Setup at ss, repair at global route | 0 ns | -2.127 ns, 672 endpoints, TNS -473 ns (route-7: -1.671 ns, 22) | route-8, c8a2704 |
+| Setup at ss, repair at global route | 0 ns | -2.127 ns, 672 endpoints, TNS -473 ns (route-7: -1.671 ns, 22; route-9 stood at -3.247 ns, 836 endpoints, when stopped in repair) | route-8, c8a2704 |
 | Hold, repair at global route | 0 ns | -0.051 ns (route-7: +0.038 ns) | route-8, c8a2704 |
 | Setup at ss, func, sign-off | 0 ns | -8.65 ns, 584 endpoints | route-3, cc02308 |
 | Setup at tt, func, sign-off | 0 ns | -0.077 ns, 2 endpoints | route-3, cc02308 |
@@ -119,8 +120,11 @@ Open:
   0.17 ns after the tree (route-8). After repair at global route route-8
   missed by 2.127 ns at 672 endpoints; its worst path with placement
   estimates is the peak tracker's threshold product, five full adders deep,
-  fed from the search in the middle channel (Accumulate pipelines beside
-  their memories record). At global route
+  fed from the search in the middle channel. Route-9 (accumulate channels
+  open) stood at -3.247 ns at 836 endpoints when it was stopped in repair
+  at global route; its worst paths run from the ingest's input buffer to
+  the read-modify-write registers of `u_group_mem0` (Accumulate pipelines
+  beside their memories record). At global route
   the detours around the overflow cost the ingest's read-modify-write sum
   at `u_group_mem1` 3.8 ns: -1.671 ns after repair in route-7 (22
   endpoints, TNS -2.8 ns), where the same path has +2.12 ns with placement
@@ -143,9 +147,9 @@ Open:
 - Routing, DRC, LVS, antennas, IR drop, power, gate simulation and every
   sign-off check on the new netlist: no run has reached them since route-3.
 - The revised outline: global route after the tree overflows 25,940 with
-  the middle channel (trial kS) and 25,987 after 30 iterations with the
-  accumulate channels open as well (trial kU), against 27,762 for route-7's
-  floorplan (strip-7), so the base's gains do not carry over to the 20%
+  the middle channel (trial kS) and 23,876 with the accumulate channels
+  open as well (trial kU), against 27,762 for route-7's floorplan
+  (strip-7), so the base's gains do not carry over to the 20%
   lower band. Most of it runs across the macros on met1 and met2. It has
   not been routed in detail.
 - Detection quality: the six model tests above.
