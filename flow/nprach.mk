@@ -65,7 +65,8 @@ export NPRACH_REGION_DENSITY_MAX = 70
 export PLACE_DENSITY = 0.55
 # Routability mode inflated the cells by 61% and packed them to a density of 0.96
 # (run place-4), which stretched the lanes' product logic over the band; routing
-# congestion is judged at global route instead.
+# congestion is judged at global route instead. On the halved netlist with the
+# middle channel it overflowed 8,183 at global route against 2,945 (trial kP).
 export GPL_ROUTABILITY_DRIVEN = 0
 # improve_placement stops with "bad optional access" in its vertical swaps on this
 # design, so detailed placement runs without it.

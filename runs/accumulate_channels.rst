@@ -77,8 +77,8 @@ repair (100 congestion iterations), at 4 threads beside route-8.
   and ``u_acc_mem_q1`` R90, with the channels 60 40 60 60 304 60 60 60, so
   that the search's read words cross one macro. It overflowed 5,519: the
   pipeline of ``u_acc_mem_i0`` now had to cross two macros to reach port 0.
-- kP is kK with routability-driven placement, which the closure issue
-  asked for again on the smaller netlist. It inflated the cells by 5.1%,
+- kP is kK with routability-driven placement, tried again on the smaller
+  netlist. It inflated the cells by 5.1%,
   legalized at HPWL 3,000,563 (kK 2,488,211), lost 0.28 ns of setup after
   the tree and overflowed 8,183 at 57.98% usage. It stays off.
 - kS is the revised outline with kK's spacing (base netlist and outline of
