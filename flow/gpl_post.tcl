@@ -1,6 +1,7 @@
 # UNIT FENCES
 # Before the interface registers are released, so that they stay at their pins.
 source $::env(NPRACH_ROOT)/flow/unit_fences.tcl
+source $::env(NPRACH_ROOT)/flow/band_density_remove.tcl
 
 # SRAM INTERFACE REGISTERS
 # They are held at their pins through global placement only, so that

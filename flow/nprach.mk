@@ -78,6 +78,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NPRACH_ROOT)/flow/gpl_pre.tcl
 # those closed in full and 4,520 with the gather channel closed too
 # (runs/channel_blockages.rst).
 export NPRACH_CHANNEL_BLOCK ?= 1.0
+# Stretches of the band (x from, x to in um, share of the area left to
+# cells in percent) where global placement packs less densely
+# (flow/band_density.tcl). Empty: none.
+export NPRACH_BAND_DENSITY ?=
 # Macros (wrapper names) whose channel to the east stays open to placement:
 # the middle channel, which holds a lane, and the two accumulate channels,
 # where the accumulate pipelines can then sit beside their port 0 registers.
