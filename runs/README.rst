@@ -811,6 +811,26 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - lb (trial)
+     - 6934bf6 settings, ``NPRACH_BAND_DENSITY`` 1300 1930 75
+     - global route after the tree, without repair
+     - -0.27 after the tree
+     - -1.77
+     - +0.07
+     - 2,049 (kQ: 601)
+     - not run
+     - 53,407
+     - 459,691
+   * - lc (trial)
+     - 6934bf6 settings, ``NPRACH_BAND_DENSITY`` 1300 1930 60
+     - global route, stopped after 5 iterations
+     - not read
+     - not read
+     - not read
+     - 115,583 in the report after 5 (kQ: 2,826)
+     - not run
+     - 53,407
+     - 459,691
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of

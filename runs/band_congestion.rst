@@ -140,3 +140,116 @@ Lane logic in the channels, where no through traffic competes with it,
 would relieve the band, but the die has 704 um of channel width in all and
 a lane needs about 230 um of a 741 um channel. That is a change of the
 floorplan in the Specification, not of a setting.
+
+East-west demand along the band
+-------------------------------
+
+To see how much of the band's capacity the route uses, and where, we
+counted in kQ's guides the met1 and met3 guide boxes that run east-west
+through each gcell column (``route.guide``, gcells of 6.9 um), in the band
+above the macros, in the south channel below them and in the macro row.
+Averaged over 200 um of x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Band
+     - South channel
+   * - 0
+     - 141
+     - 80
+   * - 386
+     - 361
+     - 69
+   * - 773
+     - 550
+     - 48
+   * - 1,159
+     - 638
+     - 73
+   * - 1,352
+     - 741
+     - 130
+   * - 1,546
+     - 728
+     - 141
+   * - 1,739
+     - 771
+     - 127
+   * - 1,932
+     - 618
+     - 34
+   * - 2,318
+     - 516
+     - 45
+   * - 2,705
+     - 474
+     - 11
+   * - 3,091
+     - 637
+     - 7
+   * - 3,478
+     - 316
+     - 0
+
+The band's 225 um carry about 750 east-west guides in a column, and the
+route fills them from x 1,350 to 1,930 um, where it also sends some 130
+nets through the south channel. Elsewhere the band is 60 to 85% full, and
+its west end less than half.
+
+Lanes side by side, and a lower density over the peak
+-----------------------------------------------------
+
+Two ideas follow from the table. Lanes 1 and 2 could each take a full-height
+stretch of the band instead of lying one above the other, and logic could
+be pushed out of the stretch from x 1,300 to 1,930 um towards the band's
+emptier parts.
+
+The first was measured without routing. On kQ's global placement we moved
+the two lanes' band cells onto side-by-side stretches of their joint span,
+keeping each cell's rank in x and in y, and legalized. The nets across the
+middle of ``u_acc_mem_q0`` fell only from 672 to 634, and those across
+``u_acc_mem_i0`` rose from 340 to 488, with 10% more HPWL. A map that
+keeps the cells' order only rescales each lane's wiring, and a lane's nets
+per unit of band length stay the same when it is squeezed in x. So the
+move was not tried further, and the script is not kept.
+
+The second is ``flow/band_density.tcl`` (``NPRACH_BAND_DENSITY``), which
+lays partial placement blockages over given stretches of the band for
+global placement only. The installed global placer counts a partial
+blockage as fixed area in proportion to its blocked share (a 30% blockage
+over 700 x 216.5 um added 44,092 um2 of fixed area). Trials lb and lc ran
+kQ's floorplan and netlist from global placement through the tree to global
+route, without repair, at 4 threads, as the trials above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Band x 1,300 to 1,930 um
+     - After the tree
+     - Legalized HPWL
+     - Global route
+   * - kQ
+     - open
+     - -0.58 ns
+     - 2,406,399 um
+     - 601 (met1 344, met2 154, met3 78, met4 25)
+   * - lb
+     - 75% of the area left to cells
+     - -0.27 ns
+     - 2,437,934 um
+     - 2,049 (met1 1,031, met2 777, met3 205, met4 36)
+   * - lc
+     - 60%
+     - not read
+     - 4,432,299 um
+     - stopped; 115,583 in the report after 5 iterations (kQ: 2,826)
+
+lb led kQ in the first ten congestion iterations (984 against 1,123 after
+10) and then fell behind (2,916 against 470 after 40). lc's global
+placement ended with nearly twice kQ's wirelength, and its route was
+hopeless. Lowering the density over the peak moves the lanes' wiring
+along the band with them, as the lower global densities of kW and kX did,
+so it stays off.

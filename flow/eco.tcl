@@ -1,0 +1,121 @@
+# Repair after detailed routing, on the routed database and its extracted
+# parasitics, before the filler cells. It writes 5_2_eco.odb.
+source $::env(NPRACH_ROOT)/flow/route_setup.tcl
+set block [ord::get_db_block]
+
+# The fill step applies no dont-use list, and repair then takes cells such as
+# probe_p_8, whose pins lie above met4 (GRT-0029).
+set_dont_use $::env(DONT_USE_CELLS)
+
+# WIRES KEPT
+# Extraction rewrites every routed net's wires as ordered paths, which
+# detailed routing then reads as non-orthogonal wires (DRT-1010, trial eco-1).
+# Each net's wires are kept as its global wire before extraction and put back
+# on the nets that keep their wires.
+set kept 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set copy [odb::dbWire_create $net 1]
+  $copy append $wire
+  incr kept
+}
+puts "eco: wires of $kept nets kept"
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+# Nets that repair changes have no wire estimate until they are extracted
+# again (EST-0027). Placement estimates (estimate_parasitics -placement) make
+# setup repair fail on the global router's routes of the routed nets
+# (GRT-0703, trial eco-1).
+read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_before_checks.rpt
+
+# CELLS BEFORE
+array unset before
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(NPRACH_ECO_SETUP_MARGIN) -max_iterations $::env(NPRACH_ECO_ITERATIONS)
+repair_timing -hold -hold_margin $::env(NPRACH_ECO_HOLD_MARGIN) -max_iterations $::env(NPRACH_ECO_ITERATIONS)
+# Cells that repair left alone are locked, so that legalization moves only
+# new and resized cells and their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists before($name)]} continue
+  if {$before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES OF CHANGED NETS
+# A net keeps its wires unless one of its cells is new, resized or moved.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+    dict set changed [$net getName] $net
+  }
+}
+set cleared 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: [dict size $changed] nets touched by repair, wires cleared on $cleared"
+# The incremental route is allowed to overflow as the flow's first route is,
+# so that detailed routing and the sign-off still run.
+global_route -end_incremental -allow_congestion
+set restored 0
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if {$copy eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net 0]
+    $wire append $copy
+    incr restored
+  }
+  odb::dbWire_destroy $copy
+}
+puts "eco: wires of $restored nets put back"
+
+# ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter $::env(NPRACH_ECO_ROUTE_ITERATIONS) -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+
+# PARASITICS AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_after_checks.rpt
