@@ -38,9 +38,18 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_before_checks.rpt
 
 # CELLS BEFORE
+# Master, location and the net on each pin, so that pin swaps count too
+proc eco_cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
 array unset before
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set before([$inst getName]) [eco_cell_state $inst]
 }
 
 # REPAIR
@@ -54,7 +63,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![info exists before($name)]} continue
-  if {$before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {$before($name) eq [eco_cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -66,21 +75,35 @@ foreach inst $locked {
 check_placement
 
 # WIRES OF CHANGED NETS
-# A net keeps its wires unless one of its cells is new, resized or moved.
+# A net keeps its wires unless one of its cells is new, removed, resized or
+# moved, or has its pins swapped.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
-    dict set changed [$net getName] $net
+  set now [eco_cell_state $inst]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    unset before($name)
+    continue
+  }
+  set names [lindex $now 3]
+  if {[info exists before($name)]} {
+    lappend names {*}[lindex $before($name) 3]
+    unset before($name)
+  }
+  foreach net_name $names {
+    if {$net_name ne ""} { dict set changed $net_name 1 }
+  }
+}
+foreach name [array names before] {
+  foreach net_name [lindex $before($name) 3] {
+    if {$net_name ne ""} { dict set changed $net_name 1 }
   }
 }
 set cleared 0
-dict for {name net} $changed {
+dict for {name unused} $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
