@@ -99,6 +99,17 @@ foreach name [array names before] {
     if {$net_name ne ""} { dict set changed $net_name 1 }
   }
 }
+# Detailed routing computes no access points for SRAM pins whose nets keep
+# their wires, and stops with DRT-1231 when it rips such a net up (trial
+# route-10e, at dout0[20] of u_acc_mem_i0 and u_acc_mem_i1). Every net on an
+# SRAM signal pin is routed again.
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+  }
+}
 set cleared 0
 dict for {name unused} $changed {
   set net [$block findNet $name]
@@ -110,7 +121,7 @@ dict for {name unused} $changed {
     incr cleared
   }
 }
-puts "eco: [dict size $changed] nets touched by repair, wires cleared on $cleared"
+puts "eco: [dict size $changed] nets touched by repair or on SRAM pins, wires cleared on $cleared"
 # The incremental route is allowed to overflow as the flow's first route is,
 # so that detailed routing and the sign-off still run.
 global_route -end_incremental -allow_congestion
