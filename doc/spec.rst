@@ -944,11 +944,11 @@ on the other.
        ``u_group_mem1`` and ``u_acc_mem_i0``
    * - ``u_acc_mem_i0`` to ``u_acc_mem_q1``
      - accumulators. The channel between ``u_acc_mem_i0`` and
-       ``u_acc_mem_q0`` (60 um) holds both memories' port 0 registers and
+       ``u_acc_mem_q0`` (80 um) holds both memories' port 0 registers and
        accumulate pipelines, and the one between ``u_acc_mem_i1`` and
-       ``u_acc_mem_q1`` (60 um) those of antenna 1. Both are open to
+       ``u_acc_mem_q1`` (80 um) those of antenna 1. Both are open to
        placement, so that the pipelines can sit beside their registers.
-   * - Middle channel (344 um)
+   * - Middle channel (304 um)
      - between ``u_acc_mem_q0`` and ``u_acc_mem_i1``, open to placement: one
        lane, the port 1 registers of ``u_acc_mem_q0`` and ``u_acc_mem_i1``,
        and the search control; the clock trunk rises through it
@@ -973,13 +973,19 @@ halo on each side and is 741 um tall from the core edge to the halo above
 the macros. A port's registers (32 data, 9 address and the selects, as scan
 flops) take about 2,000 um2, so two ports' registers fill about a quarter of
 a 40 um channel (20 um of rows, 14,800 um2). 40 um is also the narrowest
-width that leaves tapped rows between two halos. An accumulate pair (two of the four accumulate pipelines,
-about 9,000 um2, and two ports' registers, together about 13,000 um2) fills
-a 60 um channel (40 um of rows, 29,600 um2) to 44%. The two ends keep 60 um
-for the stream and port registers beside their pins. The other 344 um make one wide channel in the
-middle of the row: 324 um of rows, 0.24 mm2 free, which holds a lane (about
-80,000 um2) with the search control (21,000 um2) and the interface registers
-at about half, near the block's utilization. A lane there lies beside the
+width that leaves tapped rows between two halos. An accumulate pair (two of the four accumulate pipelines
+and both memories' port 0 registers) takes about 15,000 um2 after
+synthesis. In a 60 um channel (40 um of rows, 29,600 um2) only one of the
+four pipelines stayed beside its memories: global placement, which packs to
+a density of 0.55, put the other three in the middle channel, and their
+nets to the port 0 registers crossed ``u_acc_mem_q0`` and
+``u_acc_mem_i1`` below the macros' top (Band congestion and detours at
+global route record). An 80 um channel (60 um of rows, 44,500 um2) holds a
+pair at about a third. The two ends keep 60 um
+for the stream and port registers beside their pins. The other 304 um make one wide channel in the
+middle of the row: 284 um of rows, 0.21 mm2 free, which holds a lane (about
+88,000 um2) with part of the search control (21,000 um2) and the interface
+registers at about half, near the block's utilization. A lane there lies beside the
 port 1 registers of ``u_acc_mem_q0`` and ``u_acc_mem_i1``, so fewer of its
 nets run along the band above the macros, where east-west capacity is
 scarce. Global route
@@ -988,7 +994,8 @@ earlier ones (a 200 um gather channel, 100 and 124 um ends and 60 um
 elsewhere): trial kK against route-7 (Units fenced into their channels
 record). With the two accumulate channels open to placement as well, it
 overflowed 601 (trial kQ and route-9, Accumulate pipelines beside their
-memories record). The gather, which the earlier plan held in the 200 um channel,
+memories record), and with them 80 um wide and the middle channel 304 um,
+0 (trial ld, Band congestion and detours at global route record). The gather, which the earlier plan held in the 200 um channel,
 is placed in the band above the group memories that it reads.
 
 Some nets must cross a macro, through the band or the south channel,

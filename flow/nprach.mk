@@ -43,12 +43,14 @@ export NPRACH_DIE_MARGIN = 5.52 8.16
 export NPRACH_MACRO_ORDER = u_group_mem0 u_group_mem1 u_acc_mem_i0 u_acc_mem_q0 u_acc_mem_i1 u_acc_mem_q1 u_grid_mem
 export NPRACH_MACRO_ORIENT = MXR90 MXR90 R90 MXR90 R90 MXR90 MXR90
 # Channels from west to east (Specification, Floorplan): 60 um at each end,
-# 40 or 60 um where a channel holds only the registers at two ports' pins or
-# an accumulate pair, and the rest, 344 um, between u_acc_mem_q0 and
+# 40 um where a channel holds only the registers at two ports' pins, 80 um for
+# an accumulate pair, and the rest, 304 um, between u_acc_mem_q0 and
 # u_acc_mem_i1, open to placement, where one lane sits. Global route after the
-# tree overflowed 2,945 with it against 6,073 with 100 40 200 60 60 60 60 124
-# (trial kK against route-7, runs/unit_fences.rst).
-export NPRACH_MACRO_GAPS = 60 40 40 60 344 60 40 60
+# tree overflowed 0 with these widths against 601 with 60 um accumulate
+# channels and a 344 um middle channel, where three of the four accumulate
+# pipelines lay in the middle channel (trial ld against kQ,
+# runs/band_congestion.rst).
+export NPRACH_MACRO_GAPS = 60 40 40 80 304 80 40 60
 # The macros stand 50 um above the core edge (48 after the 6.9 um grid). The
 # south channel under them is kept from cells and carries east-west wires
 # between the channels' lower parts, which otherwise run through the macros:
@@ -160,9 +162,9 @@ export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
 # against route-6's 10,170; the route took 52 minutes at 8 threads in
 # route-7, against 8 for 30 iterations in route-6 (runs/route7_base.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose -allow_congestion
-# While global route still overflows, detailed routing is bounded to its
-# first five iterations (0 to 4), so that a run ends in time for the sign-off.
-export DETAILED_ROUTE_END_ITERATION ?= 4
+# Detailed routing runs with the router's own bound of 64 iterations now
+# that global route of the base outline is clean (route-10 was bounded to
+# iterations 0 to 4 on a global route that overflowed).
 # Antennas are repaired by the hook above, with a ratio margin, in as many
 # rounds as NPRACH_ANTENNA_ROUNDS gives. Each repair after detailed routing
 # would route the whole design again, so it is done at global route only, and

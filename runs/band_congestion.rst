@@ -253,3 +253,67 @@ placement ended with nearly twice kQ's wirelength, and its route was
 hopeless. Lowering the density over the peak moves the lanes' wiring
 along the band with them, as the lower global densities of kW and kX did,
 so it stays off.
+
+Nets across the macro row
+-------------------------
+
+``scripts/cut_nets.py --macro-row`` counts 397 nets of kQ's tree database
+with pins below the macros' top on both sides of a macro. Each must climb a
+channel to the band, cross over, and come down again, or be routed across
+the macro, where the congestion map shows its last overflow. By macro and by
+the units of their cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro crossed
+     - Nets
+     - Largest shares
+   * - ``u_acc_mem_q0``
+     - 133
+     - accumulate 43, gather 30, lane 0 28, search 16
+   * - ``u_acc_mem_i1``
+     - 96
+     - accumulate 51, lane 0 28, gather 12
+   * - ``u_group_mem0``
+     - 73
+     - memory interface 52, with the gather 14
+   * - ``u_acc_mem_q1``, ``u_acc_mem_i0``, ``u_group_mem1``, ``u_grid_mem``
+     - 36, 35, 25, 4
+     - accumulate with lane 0, memory interface
+
+The two macros beside the middle channel carry most of them, and the
+largest share is the accumulate's own nets. Each accumulate channel
+(60 um between ``u_acc_mem_i0`` and ``u_acc_mem_q0``, and between
+``u_acc_mem_i1`` and ``u_acc_mem_q1``) leaves 40 um to placement between
+the halos, about 27,000 um2, and the registers at both memories' port 0
+pins take part of it. Only ``u_accum.g_memory[0]`` sits in its channel
+(median register x 1,430 um). The pipelines of memories 1 to 3 lie in
+the middle channel (median x 1,947, 2,148 and 2,169 um), across
+``u_acc_mem_q0`` or ``u_acc_mem_i1`` from their port 0 registers, and the
+gather's product bus follows them there. Lane 0 reads the port 1 registers
+of ``u_acc_mem_i0`` (facing the gather channel) and ``u_acc_mem_q1``
+(facing the grid channel), which no arrangement of this row brings beside
+the middle channel.
+
+Wider accumulate channels
+-------------------------
+
+So the accumulate channels are widened at the middle channel's expense,
+which keeps the row's length and the die. Trials ld and le ran kQ's
+netlist from the floorplan through the tree to global route, without
+repair, at 4 threads, with ``NPRACH_MACRO_GAPS`` changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Accumulate channels, middle channel
+     - After the tree
+     - Legalized HPWL
+     - Global route
+   * - kQ
+     - 60, 344 um
+     - -0.58 ns
+     - 2,406,399 um
+     - 601
