@@ -26,10 +26,10 @@ puts "eco: wires of $kept nets kept"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
-# Nets that repair changes have no wire estimate until they are extracted
-# again (EST-0027). Placement estimates (estimate_parasitics -placement) make
-# setup repair fail on the global router's routes of the routed nets
-# (GRT-0703, trial eco-1).
+# Nets that repair changes get placement estimates. Without them it sized
+# its buffers for no wire at all: route-10e's ECO put a clkbuf_1 on a net of
+# 0.38 pF (6.9 ns of slew) and ended at -9.28 ns from -3.24 ns.
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
 puts "eco: before repair"
 report_worst_slack -max -digits 3
@@ -55,7 +55,9 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(NPRACH_ECO_SETUP_MARGIN) -max_iterations $::env(NPRACH_ECO_ITERATIONS)
+# Setup repair is left to the global route stage. With placement estimates
+# it stops at once on the global router's routes of the routed nets
+# (GRT-0703, trials eco-1 and eco-2, also without its buffering moves).
 repair_timing -hold -hold_margin $::env(NPRACH_ECO_HOLD_MARGIN) -max_iterations $::env(NPRACH_ECO_ITERATIONS)
 # Cells that repair left alone are locked, so that legalization moves only
 # new and resized cells and their wires stay.

@@ -176,13 +176,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # REPAIR AFTER ROUTING
-# flow/eco.tcl repairs slew, capacitance, setup and hold on the routed
-# database with extracted parasitics, legalizes the new and resized cells,
-# routes their nets again and writes 5_2_eco.odb, before the filler cells.
+# flow/eco.tcl repairs slew, capacitance and hold on the routed database with
+# extracted parasitics, legalizes the new and resized cells, routes their nets
+# again and writes 5_2_eco.odb, before the filler cells.
 export PRE_FILLCELL_TCL = $(NPRACH_ROOT)/flow/eco.tcl
 export NPRACH_ECO_ITERATIONS ?= 100
 export NPRACH_ECO_ROUTE_ITERATIONS ?= 9
-export NPRACH_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export NPRACH_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # RUN OPTIONS

@@ -831,6 +831,26 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - ld (trial)
+     - e408d52 settings, ``NPRACH_MACRO_GAPS`` 60 40 40 80 304 80 40 60
+     - global route after the tree, without repair
+     - -0.19 after the tree
+     - -0.51
+     - +0.08
+     - 0
+     - not run
+     - 53,407
+     - 459,691
+   * - le (trial)
+     - e408d52 settings, ``NPRACH_MACRO_GAPS`` 60 40 40 100 264 100 40 60
+     - global route, stopped after 41 iterations
+     - -0.46 after the tree
+     - -0.97
+     - +0.07
+     - 464 in the report after 40 (kQ: 470)
+     - not run
+     - 53,407
+     - 459,691
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of

@@ -317,3 +317,26 @@ repair, at 4 threads, with ``NPRACH_MACRO_GAPS`` changed:
      - -0.58 ns
      - 2,406,399 um
      - 601
+   * - ld
+     - 80, 304 um
+     - -0.19 ns, TNS -0.51 ns
+     - 2,390,241 um
+     - 0 after 15 congestion iterations (1,225 after 5, 47 after 10), 160 s
+       against kQ's 974 s; 4,097,737 um of wire against 4,549,156
+   * - le
+     - 100, 264 um
+     - -0.46 ns, TNS -0.97 ns
+     - 2,416,978 um
+     - stopped once ld had finished; 464 in the report after 40 (2,424 after 5)
+
+ld is the first global route of the base outline without overflow, and the
+flow takes its widths (commit d477332). In ld the pipelines of
+``u_acc_mem_i0`` and ``u_acc_mem_q0`` sit in their channel (median register
+x 1,433 and 1,435 um), but those of ``u_acc_mem_i1`` and ``u_acc_mem_q1``
+still lie mostly in the middle channel (2,154 and 2,168 um), and the nets
+across the macro row did not fall (141 across ``u_acc_mem_q0`` and 121
+across ``u_acc_mem_i1``). le, with wider channels still, routed worse
+than ld. So the cause of ld's clean route is not established beyond the
+first channel's pair, and part of the gap to kQ may be the variation
+between trials that the route-7 trials showed. Route-11 repeats ld's
+global route with repair at the flow's settings.
