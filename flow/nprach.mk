@@ -165,13 +165,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # Detailed routing runs with the router's own bound of 64 iterations now
 # that global route of the base outline is clean (route-10 was bounded to
 # iterations 0 to 4 on a global route that overflowed).
+
 # Antennas are repaired by the hook above, with a ratio margin, in as many
 # rounds as NPRACH_ANTENNA_ROUNDS gives. Each repair after detailed routing
-# would route the whole design again, so it is done at global route only, and
-# not while global route overflows: there the incremental route of the nets
-# that got diodes ran over 40 minutes without output on route-4 and route-5
-# (runs/route5_base.rst).
-export NPRACH_ANTENNA_ROUNDS ?= 0
+# would route the whole design again, so it is done at global route only. It
+# was off while global route overflowed, since the incremental route of the
+# nets that got diodes then ran over 40 minutes without output on route-4 and
+# route-5 (runs/route5_base.rst). Route-11's clean global route left 565 nets
+# over the rule with it off.
+export NPRACH_ANTENNA_ROUNDS ?= 5
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 

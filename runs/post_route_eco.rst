@@ -1,55 +1,95 @@
-Repair on the routed database: the attempt
-==========================================
+Repair on the routed database
+=============================
 
-The timing targets call for a scripted ECO stage after detailed routing:
-parasitics extracted from the routed wires, ``repair_design`` and
-``repair_timing`` for setup and hold, detailed placement of what changed,
-an incremental route, and its own database. A script of that shape was
-written and run on the ORFS example ``gcd`` on sky130hd (routed at 2
-threads, setup -1.53 ns at the flow's corner, so that repair had work to
-do), before it would be run on this block. None of its forms completed with
-the installed OpenROAD (26Q2), so the stage is not in the flow and the
-script is not committed.
+The timing targets call for a repair stage after detailed routing, with
+parasitics extracted from the routed wires. ``flow/eco.tcl`` is that stage.
+It runs as the hook before the filler cells, on ``5_2_route.odb``, and
+writes ``5_2_eco.odb``:
 
-Each form loaded ``5_2_route.odb`` with the flow's corners and constraints,
-ran ``extract_parasitics`` with the platform's rules and read the SPEF back:
+- extraction with the platform's rules, placement estimates for the nets
+  that repair changes, and the extracted parasitics for every other net
+- ``repair_design`` (slew and capacitance, 10% margins) and
+  ``repair_timing -hold`` inside an incremental global route
+- legalization of new and resized cells only, every other cell locked
+- removal of the wires of every net whose cells are new, removed, resized,
+  moved or have swapped pins, and of every net on an SRAM signal pin
+- ``global_route -end_incremental``, then detailed routing bounded to
+  ``NPRACH_ECO_ROUTE_ITERATIONS`` (9, that is ten iterations)
+- extraction again, with the worst slacks and a report of slew and
+  capacitance misses (``5_2_eco_after_checks.rpt``)
+
+An earlier attempt on the flow's example design stopped in every form with
+RSZ-0074 or a segmentation fault, and was not kept in the flow. This time
+the stage was built on route-10's routed database (``5_2_route.odb`` of
+route-9's clean checkout), in trial variants eco-1 and eco-2 and then as
+route-10e, which continues route-10 from its routed database through the
+stage, the final report and the sign-off.
+
+What stopped it, and the fixes
+------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
 
-   * - Form
-     - Result
-   * - ``global_route -start_incremental`` before repair, as the flow's
-       repair at global route does
-     - on the hierarchical netlist that the example builds: an assertion in
-       ``grt::GlobalRouter::removeWireUsage`` (a wire on met5, above the
-       router's layers); with the router's layers up to met5: ``[ERROR
-       RSZ-0074] Failed to build tree from global routes ... found route to
-       1 pins, expected 2`` in the first setup iteration
-   * - as above on a flat netlist of the same example
-     - the same RSZ-0074 (``found route to 1 pins, expected 3``)
-   * - as above, setup repair without buffering (``-skip_buffering``), and
-       placement estimates for the changed nets
-       (``estimate_parasitics -placement`` before ``read_spef``)
-     - the same RSZ-0074
-   * - as above, with the global route's guide file read first
-       (``read_guides``), or a full ``global_route`` first
-     - the same RSZ-0074 (``read_guides`` warns GRT-0008; the full route
-       printed nothing and left the router's routes as the wires gave them)
-   * - no incremental global route during repair, started only after it
-     - a segmentation fault in ``grt::GlobalRouter::addDirtyNet``, called
-       from ``dbInst::swapMaster`` in the first resize
-       (``SizeUpMove``), on both netlists
+   * - Run
+     - Stop
+     - Cause and fix
+   * - eco-1
+     - ``[ERROR GRT-0029] Pin place14543/X does not have geometries below
+       the max routing layer (met4)``
+     - the fill step sets no dont-use list, and repair had resized the
+       buffer to ``sky130_fd_sc_hd__probe_p_8``. The stage sets
+       ``DONT_USE_CELLS`` itself.
+   * - eco-1
+     - ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on 100 nets that
+       repair had not touched
+     - extraction rewrites every net's wires as ordered paths (the wire of
+       ``net15788`` before and after ``extract_parasitics``), which the
+       router reads with a bend inside a path. The incremental global route
+       alone leaves them as they are. Each net's wires are kept as its
+       global wire before extraction and put back before detailed routing.
+   * - route-10e, first attempt
+     - ``[ERROR DRT-1231] Pin u_acc_mem_i0.u_macro/dout0[20] does not have
+       access point``, in the third iteration
+     - the router computes no access points for SRAM pins whose nets keep
+       their wires, and cannot reconnect such a net once it rips it up.
+       Every net on an SRAM signal pin is routed again.
+   * - eco-1
+     - ``[ERROR GRT-0703] No segment was found in the routing that connects
+       to the pin position``, at the start of setup repair, with placement
+       estimates
+     - the same with ``-skip_buffering -skip_gate_cloning`` (eco-2). Setup
+       repair stays at global route; without placement estimates it ran
+       (below) but sized for no wire.
 
-So on a routed database the global router rebuilds each net's route from
-its detailed wires, and those routes miss pins that the resizer then
-cannot reach; without that rebuild, the router's database callback fails on
-the first change. Repair stays where the flow has it: after the tree with
-placement estimates and after global route with its parasitics.
+Route-10e
+---------
 
-Not done: a repair of the project's own that avoids the resizer's route
-trees (``insert_buffer`` at hold endpoints and ``replace_cell`` on setup
-paths with the incremental route started), and a check of whether the
-failures depend on the example's clean route. Post-route repair therefore
-stays an open item of the timing and electrical targets.
+Route-10e ran the stage as committed at e408d52: without placement
+estimates and with setup repair. The flow's extraction read, before and
+after:
+
+.. code-block:: text
+
+    eco: before repair
+    worst slack max -3.235
+    worst slack min -0.015
+    tns max -253.904
+    [INFO RSZ-0034] Found 417 slew violations.
+    [INFO RSZ-0038] Inserted 52 buffers in 248 nets.
+    [INFO RSZ-0051] Resized 246 instances: 246 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    eco: 2224 nets touched by repair, wires cleared on 2117
+    [INFO DRT-0199]   Number of violations = 21340.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 1870.    (iteration 9)
+    eco: after repair
+    worst slack max -9.276
+    worst slack min 0.080
+    tns max -1341.088
+
+Hold was repaired, and the router's markers fell from route-10's 3,900 to
+1,870. Setup fell to -9.28 ns: repair had no wire estimate for the nets it
+changed (EST-0027), so it drove a 0.38 pF net from the ingest's read
+pointer with a ``clkbuf_1`` (``wire17979``, 6.9 ns of slew, 5.1 ns of
+delay). The stage now gives those nets placement estimates (commit
+f5e20f2), which ran through repair and the incremental route in eco-2.
