@@ -18,3 +18,6 @@ export NPRACH_DPL_MAX_DISPLACEMENT = 230 700
 # closed to three quarters of the macro height they hold 67.4% and 67.6%
 # (trial stripB).
 export NPRACH_CHANNEL_BLOCK = 0.75
+# Antenna repair stays off while the revised outline's global route
+# overflows (23,876 in trial kU).
+export NPRACH_ANTENNA_ROUNDS = 0
