@@ -152,6 +152,10 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met2
+# Global route's adjustments on met1 to met4: the platform's 0.2 on met1 and
+# met2, where pin access lives, and 0.1 on met3 and met4, which carry the
+# band's long east-west and the channels' north-south wires.
+export NPRACH_LAYER_ADJUSTMENT ?= 0.2 0.2 0.1 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
 # Global route overflows over the macro row (Design review, F5). It goes on to

@@ -1,11 +1,9 @@
 # ROUTING RESOURCES
-# The platform's 0.2 on met1 and met2, where pin access lives, and 0.1 on met3
-# and met4, which carry the band's long east-west and the channels' north-south
-# wires. The placer never reads these values.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Capacity that global route leaves unused on met1 to met4
+# (NPRACH_LAYER_ADJUSTMENT). The placer never reads these values.
+foreach layer {met1 met2 met3 met4} adjustment $::env(NPRACH_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # Clock nets may use met2 too: at the foot of the 40 um channel met4 is full,
 # and on met3 and met4 alone a 60 um hop of one tap net there detoured through
 # the neighbouring channels (0.34 pF, 0.91 ns of slew at ss, run tree-3).
