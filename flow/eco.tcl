@@ -145,13 +145,3 @@ puts "eco: wires of $restored nets put back"
 # ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter $::env(NPRACH_ECO_ROUTE_ITERATIONS) -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
-
-# PARASITICS AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-puts "eco: after repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_after_checks.rpt

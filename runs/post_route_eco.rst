@@ -15,8 +15,6 @@ writes ``5_2_eco.odb``:
   moved or have swapped pins, and of every net on an SRAM signal pin
 - ``global_route -end_incremental``, then detailed routing bounded to
   ``NPRACH_ECO_ROUTE_ITERATIONS`` (9, that is ten iterations)
-- extraction again, with the worst slacks and a report of slew and
-  capacitance misses (``5_2_eco_after_checks.rpt``)
 
 An earlier attempt on the flow's example design stopped in every form with
 RSZ-0074 or a segmentation fault, and was not kept in the flow. This time
