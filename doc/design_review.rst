@@ -239,10 +239,16 @@ Own findings
        The macros now stand 48 um above the core edge, so that the south
        channel under them carries east-west wires between the channels'
        lower parts: 9,950 after the tree against 19,534 (trials fH and fG,
-       Units in their channels record). The rest stays open and listed.
-     - Global route of the trials and of the routed run (Interface
+       Units in their channels record). With the accumulate channels at
+       80 um and the middle channel at 304 um, global route of the base
+       outline overflows 0 after the tree and after repair (trial ld,
+       route-11). The revised outline has not been routed with these
+       widths, so the item stays open there. The width change has had no
+       review of its own yet.
+     - Global route of the trials and of the routed runs (Interface
        registers and channel blockages record, Units in their channels
-       record).
+       record, Band congestion and detours at global route record,
+       Route-11 record).
    * - F6
      - The locked planned size of 76,000 cells seemed to misstate the
        requirements' estimate of 38,000.
@@ -580,8 +586,9 @@ search time of 2.06 ms at 3 lanes.
      - The overflow figures quoted (9,950, 6,073, 2,945) come from different
        trials and none is zero.
      - low
-     - Each figure names its trial and record; zero overflow is the gate and
-       stays open (F5).
+     - Each figure names its trial and record. Zero overflow is the gate:
+       the base outline reaches it in trial ld and route-11, and the revised
+       outline stays open (F5).
      - Global route overflow (open, F5).
    * - P10
      - The south pins were placed at "the middle channels", plural.

@@ -851,6 +851,36 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - lf (trial)
+     - d83c832 on ld's tree, ``NPRACH_LAYER_ADJUSTMENT`` 0.4 0.3 0.15 0.1
+     - global route, stopped after 36 iterations
+     - (ld's tree)
+     - (ld's tree)
+     - (ld's tree)
+     - 6,670 in the report after 35 (ld: 1 after 15)
+     - not run
+     - 53,407
+     - 459,691
+   * - route-10e base
+     - e408d52 on route-10's checkout, from its routed database
+     - repair stage after routing (first form), GDS and sign-off
+     - -10.018 sign-off at ss
+     - -1,543
+     - met
+     - 601 (route-10's)
+     - 2,096
+     - 53,407
+     - 459,691
+   * - route-11 base
+     - clean checkout of d477332, from trial ld's tree database
+     - detailed route, stopped in its fourth iteration (31,768 after the third)
+     - -0.697 after repair at global route
+     - -55.8
+     - +0.081
+     - 0
+     - not run
+     - 53,407
+     - 459,691
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of
@@ -861,14 +891,14 @@ Synthesis with adder cells, Interface registers and channel blockages, and
 Clock tree of our own, Units set in their channels, Route-7, Repair on
 the routed database, Units fenced into their channels, Accumulate
 pipelines beside their memories, Band congestion and detours at global
-route, and Route-10. From cts-1 on, WNS,
+route, Route-10, and Route-11. From cts-1 on, WNS,
 TNS and hold are the flow's own figures after the tree and repair at ss and
 ff with placement parasitics and propagated clocks, and overflow is the
 global router's total (for trials stopped in global route, the sum of
-the last congestion report's entries). For route-2, route-3 and route-10 they are the sign-off's worst setup at
+the last congestion report's entries). For route-2, route-3, route-10 and route-10e they are the sign-off's worst setup at
 ss and worst hold over both modes and all corners. place-strip-2 is the place
 report of the revised outline with the base's scan netlist, run at 2 threads.
-``signoff.csv`` holds the figures that the sign-off of route-3 recorded.
+``signoff.csv`` holds the figures that the sign-off of route-10e recorded.
 
 place-5
 -------

@@ -91,3 +91,55 @@ changed (EST-0027), so it drove a 0.38 pF net from the ingest's read
 pointer with a ``clkbuf_1`` (``wire17979``, 6.9 ns of slew, 5.1 ns of
 delay). The stage now gives those nets placement estimates (commit
 f5e20f2), which ran through repair and the incremental route in eco-2.
+
+Route-10e's sign-off (``signoff run --record``, 56 minutes beside other
+runs) read ``SIGNOFF OPEN nprach (not signed off): 23 passed; open:
+routing, antenna, drc, lvs, slack, electrical``. Against route-10, the same
+layout before the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route-10
+     - Route-10e
+   * - Setup at ss, func
+     - -3.641 ns, 343 endpoints
+     - -10.018 ns, 491 endpoints, TNS -1,543 ns
+   * - Setup at tt, hold
+     - met
+     - met
+   * - Slew at ss
+     - 612 pins, worst ``irq`` 7.022 ns
+     - 336 pins, worst ``wire17978/A`` 7.196 ns
+   * - Capacitance at ss
+     - 2 pins
+     - 26 pins, worst ``wire17979/X`` 391 fF
+   * - Router's markers
+     - 3,900 (flow); shorts 544
+     - 1,870 (flow); shorts 135
+   * - DRC (kit's deck)
+     - 1,463 in 10 rules
+     - 2,096 in 9 rules, 1,003 of them m3.6
+   * - LVS
+     - 177 shorts, 452 wire contacts with SRAM metal
+     - 20 shorts, 688
+   * - Antennas
+     - 697 nets
+     - 698 nets
+
+The stage took out most of the shorts and half the slew misses, and
+repaired hold, but its buffers for no wire made setup and capacitance
+worse. The 1,003 met3 minimum-area markers (m3.6, and 1,006 in the router's
+check) are new: the stage extracted again after its detailed route, and
+extraction drops the router's patches from the wires, as the sign-off's
+note says. The stage no longer extracts after routing (commit 085f472).
+
+eco-2 ran the stage with placement estimates and without setup repair on
+the same routed database (at a lower priority beside the other runs):
+repair_design found 412 slew violations, resized 324 cells and inserted
+50 buffers, hold repair inserted 10 buffers, 1,866 nets were routed again,
+and the incremental global route and detailed routing ran. The detailed
+route stood at 2,087 violations after six of its ten iterations
+(16,557, 6,164, 5,762, 3,403, 2,510, 2,087) when this record was written;
+its slack after routing was not read.

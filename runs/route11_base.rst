@@ -1,0 +1,93 @@
+Route-11
+========
+
+Route-11 is a clean checkout of d477332, the commit that takes trial ld's
+channel widths (accumulate channels 80 um, middle channel 304 um), run at 8
+threads. Its floorplan, placement and tree databases are trial ld's, which
+ran the same netlist and settings from the floorplan at 4 threads (ld's
+results were copied into the checkout's build folder); from there it ran
+global route with repair, and detailed routing.
+
+Global route
+------------
+
+The route after the tree is ld's, repeated exactly, and it stayed clean
+after repair::
+
+    [INFO GRT-0096] Final congestion report:
+    met1            348230        161658           46.42%             0 /  0 /  0
+    met2            324743        137630           42.38%             0 /  0 /  0
+    met3            268850        108412           40.32%             0 /  0 /  0
+    met4            170921         29685           17.37%             0 /  0 /  0
+    Total          1112744        437385           39.31%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 4097737 um
+    Took 131 seconds: global_route ... -congestion_iterations 100 ...
+    [INFO RSZ-0034] Found 308 slew violations.
+    [INFO RSZ-0094] Found 627 endpoints with setup violations.
+        final | ... | -0.697 | -339.9 | -55.8 | 260 | u_peak.term_high\[38\]$_DFFE_PP_/D
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    [INFO ANT-0002] Found 565 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Route-10 (old widths)
+     - Route-11
+   * - Overflow after the tree
+     - 601
+     - 0
+   * - Wirelength
+     - 4,549,156 um (kQ)
+     - 4,097,737 um
+   * - Setup at ss after repair
+     - -3.292 ns, 501 endpoints
+     - -0.697 ns, 260 endpoints
+   * - Hold after repair
+     - -0.077 ns
+     - +0.081 ns
+   * - Global-route step with repair
+     - 1 hour 38 minutes
+     - 20 minutes
+
+The worst endpoint is again the peak tracker's threshold product, five
+full adders deep, which placement estimates had shown on route-8. Antenna
+repair was off in this commit: 565 nets broke the rule after global route.
+It is on from commit 1a99abc.
+
+A trial with more capacity held back on the lower layers (adjustments
+0.4, 0.3, 0.15 and 0.1 on met1 to met4 against 0.2, 0.2, 0.1 and 0.1, trial
+lf on ld's tree) overflowed 6,670 in the report after 35 congestion
+iterations and was stopped, so the clean route has little margin in its
+lower layers.
+
+Detailed routing
+----------------
+
+Detailed routing ran without a bound on its iterations. It started from
+fewer violations than route-10's bounded route did, and fell at about the
+same rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Route-10
+     - Route-11
+   * - 0
+     - 57,777
+     - 51,237
+   * - 1
+     - 36,702
+     - 34,413
+   * - 2
+     - 33,868
+     - 31,768
+
+The run was stopped in its fourth iteration for the landing, so route-11
+has no routed database. Its first three iterations give no sign that the
+clean global route lets detailed routing converge faster than on the
+congested one; the next run routes it to the end.
+
+Not done in this run: the repair stage after routing, the final report,
+the GDS and the sign-off.

@@ -13,34 +13,36 @@ outline about four times as long as it is tall.
 
 ![Base outline after detailed routing, run route-10](runs/route10_base.png)
 
-The design is **not signed off**. The last layout that went through the
-whole sign-off is run route-10 (picture above): route-9's clean checkout of
-3bbd196, pulled to 378dbe3 and continued from its tree database, whose
-misses stand in `signoff/pending` (Route-10 record). Before it, route-3
-(clean checkout of cc02308) was the last. Since route-3 the RTL was reopened and
-frozen again at aff1de6 (adder-cell synthesis with split lane products and a
-shared squarer, a register at every SRAM pin, the one-pass tracker), which
-halves the netlist (53,407 cells against 92,668). The flow sets every SRAM
-pin's register beside it, builds the project's own clock tree, and stands
-the macros 48 um above the core edge so that the south channel under them
-carries east-west wires. Global route after the tree fell from route-4's
-24,169 overflow to 6,073 in route-7 (clean checkout of f624d93). The
-floorplan now has one 344 um channel in the middle of the macro row, open
-to placement, where a lane sits (commit c8a2704): route-8, a clean checkout
-of that commit, overflowed 2,945. Its remaining overflow was the four
-accumulate pipelines, which placement had put in the middle channel away
-from their memories' port 0 registers; with the two accumulate channels
-open to placement too (commit 3bbd196), trial kQ and route-9, a clean
-checkout of that commit, overflowed 601 (Accumulate pipelines beside their
-memories record, `runs/kQ_grt_congestion.png`). Repair at global route
-then left setup 2 to 3 ns short. That overflow comes with some 500 nets
-detoured round the die from the band above `u_acc_mem_q0`, where lanes 1
-and 2 crowd the band's east-west tracks (Band congestion and detours at
-global route record). Route-10 routed that global route in detail through
-five bounded iterations to 3,900 markers, and the sign-off then passed hold
-in both modes, clock slew, port skew, IR drop and gate simulation, and
-failed setup at ss (-3.641 ns), routing, antennas, DRC (1,463 markers),
-LVS and slew.
+The design is **not signed off**. The floorplan now routes globally: with
+the two accumulate channels widened from 60 to 80 um and the middle channel
+narrowed from 344 to 304 um (commit d477332), global route after the tree
+overflows 0, where it overflowed 601 before (trial ld against kQ, Band
+congestion and detours at global route record). Route-11, a clean checkout
+of d477332 continued from ld's tree database, repeated that route with
+repair: 0 overflow, setup -0.697 ns at ss with global-route parasitics and
+hold met, in 20 minutes against route-10's 1 hour 38. Its detailed routing
+was still running at this landing: 51,237 violations after its first iteration and 31,768 after its third, about route-10's rate, when it was stopped (Route-11 record).
+
+The last layout that went through the whole sign-off is route-10 (picture
+above): route-9's clean checkout of 3bbd196, pulled to 378dbe3 and
+continued from its tree database, on the old channel widths. Its misses
+stand in `signoff/pending` (Route-10 record). Route-10e took route-10's
+routed database through the new repair stage after routing
+(`flow/eco.tcl`, Repair on the routed database record) and the sign-off
+again. The stage took the router's shorts from 544 to 135 and the LVS
+shorts from 177 to 20, nearly halved the slew misses (336 pins at ss) and
+kept hold met, but in that first form it sized its buffers for no wire,
+so setup at ss fell from -3.641 to -10.018 ns. The stage has been
+corrected since (placement estimates for the nets it changes, no setup
+repair, no extraction after its route) and has not been through a full
+sign-off in its corrected form.
+
+Since route-3 the RTL was reopened and frozen again at aff1de6 (adder-cell
+synthesis with split lane products and a shared squarer, a register at
+every SRAM pin, the one-pass tracker), which halves the netlist (53,407
+cells against 92,668). The flow sets every SRAM pin's register beside it,
+builds the project's own clock tree, and stands the macros 48 um above the
+core edge so that the south channel under them carries east-west wires.
 Figures below name their run (records in `runs/`); route-3's stand where
 nothing later measured them.
 
@@ -57,21 +59,21 @@ nothing later measured them.
 | Revised outline, utilization | 47% | core 3,620.20 x 913.92 um, sized for 47.1%; band 58.1% after placement | CI, 3bbd196 |
 | Die area | goal 3,565,600 um2 | 3,535,956 um2 (3,631.24 x 973.76 um) | route-6, 3a52637 |
 | clk setup at ss, placed | goal at placement -0.63 ns | -1.80 ns (305 endpoints), ideal clocks | route-6, 3a52637 |
-| Setup at ss after the tree | 0 ns | -0.58 ns, TNS -0.93 ns, placement estimates (route-8: -0.17 ns) | route-9, 3bbd196 |
-| Hold after the tree | 0 ns | +0.07 ns, placement estimates | route-9, 3bbd196 |
-| Global route | no overflow | 601 after the tree, before repair (route-8 with only the middle channel open: 2,945; route-7: 6,073) | route-9, 3bbd196 |
-| Setup at ss, repair at global route | 0 ns | -3.292 ns, 501 endpoints, TNS -452.6 ns, repair bounded to 500 iterations (route-8 with only the middle channel open: -2.127 ns, 672; route-7: -1.671 ns, 22) | route-10, 378dbe3 |
-| Hold, repair at global route | 0 ns | -0.077 ns, one lane chain register (route-8: -0.051 ns; route-7: +0.038 ns) | route-10, 378dbe3 |
-| Setup at ss, func, sign-off | 0 ns | -3.641 ns, 343 of 13,251 endpoints, TNS -359.5 ns (route-3: -8.65 ns) | route-10, 378dbe3 |
+| Setup at ss after the tree | 0 ns | -0.19 ns, TNS -0.51 ns, placement estimates (route-9 on the old channel widths: -0.58 ns) | trial ld, e408d52 with d477332's widths; route-11 continues its tree |
+| Hold after the tree | 0 ns | +0.08 ns, placement estimates | trial ld, as above |
+| Global route | no overflow | 0 after the tree and after repair (route-9 and route-10 on the old widths: 601; route-8: 2,945; route-7: 6,073) | route-11, d477332 |
+| Setup at ss, repair at global route | 0 ns | -0.697 ns, 260 endpoints, the peak tracker's threshold product (route-10 on the old widths: -3.292 ns, 501 endpoints) | route-11, d477332 |
+| Hold, repair at global route | 0 ns | +0.081 ns, met (route-10: -0.077 ns) | route-11, d477332 |
+| Setup at ss, func, sign-off | 0 ns | -3.641 ns, 343 of 13,251 endpoints, TNS -359.5 ns (route-3: -8.65 ns; route-10e after the first form of the repair stage: -10.018 ns) | route-10, 378dbe3 |
 | Setup at tt, func, sign-off | 0 ns | met (route-3: -0.077 ns) | route-10, 378dbe3 |
 | Hold, func and shift, sign-off | 0 ns | met at every corner in both modes (route-3: ss -2.12 ns) | route-10, 378dbe3 |
 | Removal | 0 ns | PASS in both modes | route-10, 378dbe3 |
 | Clock-pin slew at tt | at most 150 ps | met (route-3: 1,034 ps) | route-10, 378dbe3 |
 | Port registers near the mean arrival | 0.5 ns | met (route-3: 1.65 ns at ss) | route-10, 378dbe3 |
-| Detailed route | no violation | 3,900 router violations after 5 bounded iterations (route-3: 276,628 after 3) | route-10, 378dbe3 |
-| DRC | clean | 1,463 markers in 10 rules (route-3: 80,445 in 19) | route-10, 378dbe3 |
-| LVS | clean | 177 shorts, 452 wire contacts with SRAM metal (route-3: 3,796 and 62,796) | route-10, 378dbe3 |
-| Antennas | clean | 697 nets (repair is off) | route-10, 378dbe3 |
+| Detailed route | no violation | 3,900 router violations after 5 bounded iterations, 1,870 after the repair stage's ten (route-10e, e408d52); route-11 on the clean global route: 31,768 after 3, stopped (route-3: 276,628 after 3) | route-10, 378dbe3 |
+| DRC | clean | 1,463 markers in 10 rules (route-3: 80,445 in 19; route-10e: 2,096, 1,003 of them met3 area from patches that extraction dropped) | route-10, 378dbe3 |
+| LVS | clean | 177 shorts, 452 wire contacts with SRAM metal (route-3: 3,796 and 62,796; route-10e: 20 and 688) | route-10, 378dbe3 |
+| Antennas | clean | 697 nets, repair off (route-10e: 698; repair at global route is on from 1a99abc and has not run yet) | route-10, 378dbe3 |
 | Static IR drop | 3% per rail | VDD 1.10%, VSS 1.17% | route-10, 378dbe3 |
 | Power | | PASS; the figure was not read before the landing (route-3: 147.9 mW) | route-10, 378dbe3 |
 | Equivalence, RTL match, structure, crossings | proved, listed schemes | PASS | route-10, 378dbe3 |
@@ -79,10 +81,10 @@ nothing later measured them.
 | Port budgets, derates, exceptions | locked limits | PASS | route-10, 378dbe3 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | sign-off coverage, aff1de6 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (Verification, Mutant survivors) | sign-off mutants, aff1de6 |
-| Scan shift | every chain | 4 chains of about 1,443 flops pass on the placed netlist | CI, 3a52637 |
-| Clock report (own script) | SDC's 0.75 ns on clock paths | clock-tree slew 2.86 ns at ss, so it fails | route-3, cc02308 |
-| Regions | per-region densities of the plan | PASS after placement on both outlines | CI, 3bbd196 |
-| Hand-off views read back | LEF, Liberty, GDS, pins agree with the layout | 19 checks pass, hold at ahb_hrdata fails at every corner | route-3 database, Hand-off read-back |
+| Scan shift | every chain | 4 chains of 1,443 or 1,444 flops pass on the final netlist | route-10, 378dbe3 |
+| Clock report (own script) | SDC's 0.75 ns on clock paths | PASS, clock-tree slew at most 0.377 ns (ss), clk insertion 5.21 to 6.49 ns at ss (route-3: 2.86 ns of slew) | route-10, 378dbe3 |
+| Regions | per-region densities of the plan | PASS on the final database | route-10, 378dbe3 |
+| Hand-off views read back | LEF, Liberty, GDS, pins agree with the layout | 19 of 22 checks pass; the timing views' hold at ahb_hrdata is optimistic by up to 1.630 ns at ss, so they fail at every corner | route-10, 378dbe3 |
 | No unknown control output after reset | four-state simulation | PASS | CI, 3a52637 |
 
 Six model tests of detection quality still fail and are listed in
@@ -110,79 +112,54 @@ Closed:
   route-3's layout, with its figures in `runs/signoff.csv`.
 - On route-10's layout of the current netlist the sign-off passed hold in
   both modes at every corner, clock-pin slew, port-register skew, IR drop,
-  power, gate simulation, equivalence and crossings (Route-10 record). The hand-off
-  views are read back by `make check-handoff`.
+  power, gate simulation, equivalence and crossings (Route-10 record), and
+  the project's clock report, region check and scan-shift simulation
+  passed on its final database. The hand-off views are read back by
+  `make check-handoff`.
+- Global route of the base outline without overflow (trial ld, route-11),
+  with the accumulate channels at 80 um (Band congestion and detours at
+  global route record).
+- A repair stage after detailed routing in the flow (`flow/eco.tcl`, before
+  the filler cells), run through on route-10's routed database (Repair on
+  the routed database record).
 
 Open:
-- Routability (Design review, F5). Global route after the tree still
-  overflows. Route-7 left 6,073 across the group and grid memories and in
-  the band's corners (Route-7 record). Fences, turned memories, repair
-  buffers moved out of the macro row, a higher density, wider end channels
-  and routability-driven placement each routed worse (Units set in their
-  channels, Units fenced into their channels, and Accumulate pipelines
-  beside their memories records). One 344 um middle channel holding a lane
-  gave 2,945 (route-8), and opening the two accumulate channels, so that
-  the accumulate pipelines sit beside their memories' port 0 registers,
-  gave 601 (trial kQ, the flow's setting since 3bbd196). What is left is
-  three or four nets straight across `u_acc_mem_q0` and short runs in the
-  band above it (`runs/kQ_grt_congestion.png`). That figure hides some 500
-  nets that the router sent round the die, 153 of them more than 300 um
-  beyond their pins, most from the band above `u_acc_mem_q0`. There 677
-  nets cross the macro's middle against 344 to 433 at the others, and 417
-  of them are internal to lanes 1 and 2, which lie one above the other in
-  the 225 um band (Band congestion and detours at global route record). A
-  lower density (kW, kX), placement without timing-driven weights (la),
-  the CUGR router (kY) and critical-net priority (kZ) each routed worse or
-  the same. Relief would need lane logic in the channels, which have 704 um
-  of width in all against about 230 um a lane, so it is a floorplan change
-  in the Specification, not a setting. Two trials that differ by
-  some 50 cells differed by about 4,500 at route-7's level, so a single
-  trial resolves only large changes.
-- Timing: setup after placement misses by 1.80 ns with ideal clocks and by
-  0.17 ns after the tree (route-8). After repair at global route route-8
-  missed by 2.127 ns at 672 endpoints, and route-10 (accumulate channels
-  open, repair bounded to 500 iterations) by 3.292 ns at 501 endpoints (TNS
-  -452.6 ns, hold -0.077 ns); the detours above carry the worst paths,
-  whose nets reach 0.9 pF with 3.9 ns of slew. Route-8's worst path with placement
-  estimates is the peak tracker's threshold product, five full adders deep,
-  fed from the search in the middle channel. Route-9 (accumulate channels
-  open) stood at -3.247 ns at 836 endpoints when it was stopped in repair
-  at global route; its worst paths run from the ingest's input buffer to
-  the read-modify-write registers of `u_group_mem0` (Accumulate pipelines
-  beside their memories record). At global route
-  the detours around the overflow cost the ingest's read-modify-write sum
-  at `u_group_mem1` 3.8 ns: -1.671 ns after repair in route-7 (22
-  endpoints, TNS -2.8 ns), where the same path has +2.12 ns with placement
-  estimates. Route-7's global-route step, with its repair, took 4 hours 8
-  minutes against route-6's 48. Repair after
-  detailed routing is not in the flow: each form of it that was tried on
-  the flow's example design stopped with RSZ-0074 or a segmentation fault
-  of the installed OpenROAD (Repair on the routed database: the attempt).
-- Clock tree: the flow builds the project's own tree (`flow/clock_tree.tcl`:
-  an inverter trunk up the middle channel, tiles along the band and the
-  channels, a copy of each clock gate per group, bounded leaves and
-  balancing delays). It met the clock-pin slew, tree-pin slew and
-  port-register targets on trial databases at the tree step and at global
-  route (Clock tree of our own record). On route-10 the sign-off passed
-  its clock-pin slew and port-register skew, and the equivalence check
-  passed with the clock gate copies.
-- Antennas: repair at global route is off while global route overflows,
-  since its incremental route ran over 40 minutes without output on
-  route-4 and route-5.
-- Routing, DRC, LVS and slew on route-10: the bounded detailed route left
-  3,900 markers (still falling by half an iteration), the kit's deck finds
-  1,463 (592 of them met4 width at SRAM pin edges), the GDS has 177
-  shorts and 452 wire contacts with SRAM metal, and 612 pins miss the slew
-  limit at ss, worst the `irq` port (7.0 ns), whose net global route sent
-  round the die. Repair after routing and antenna repair are off. The
-  project's clock report, the hand-off views and the scan-shift simulation
-  were not run on route-10's database: the landing came first.
-- The revised outline: global route after the tree overflows 25,940 with
-  the middle channel (trial kS) and 23,876 with the accumulate channels
-  open as well (trial kU), against 27,762 for route-7's floorplan
-  (strip-7), so the base's gains do not carry over to the 20%
-  lower band. Most of it runs across the macros on met1 and met2. It has
-  not been routed in detail.
+- Detailed routing of the clean global route: route-11's unbounded
+  detailed route started from 51,237 violations and fell at about route-10's
+  rate (Route-11 record); it was stopped for this landing. On route-10's
+  congested route, five bounded iterations left 3,900, and the repair
+  stage's ten left 1,870 (route-10e).
+- Setup: -0.697 ns at ss after repair at global route on route-11, at the
+  peak tracker's threshold product (five full adders deep, from the search
+  in the middle channel). The repair stage after routing does not repair
+  setup: with placement estimates for the nets it changes, setup repair
+  stops at once with GRT-0703, and without them it sized buffers for no
+  wire and took route-10e from -3.24 to -9.28 ns by the flow's extraction
+  (-10.018 ns in the sign-off). The stage now repairs
+  slew, capacitance and hold only (commit f5e20f2). In that form (trial
+  eco-2 on route-10's routed database) it ran through repair and the
+  incremental global route, and its detailed route stood at 2,087
+  violations after six of its ten iterations at this landing.
+- Antennas: repair at global route is on from commit 1a99abc (five rounds,
+  ratio margin 30) and has not run yet; route-11's global route left 565
+  nets over the rule without it.
+- DRC, LVS, slew and capacitance: the figures in the table are route-10's
+  and route-10e's, on the old channel widths. Route-10e's sign-off read
+  2,096 DRC markers, 20 LVS shorts and 688 wire contacts with SRAM metal,
+  336 pins over the slew limit and 26 over the capacitance limit at ss.
+- The hand-off timing views keep only the latest clock-to-output arrival of
+  the AHB read-data mux, so their hold at `ahb_hrdata` is optimistic by up
+  to 1.630 ns at ss on route-10 (Hand-off read-back record).
+- The change of channel widths has had no independent review of its own
+  (Design review, F5).
+- The revised outline has not been run with the new channel widths. Its
+  last global route, with the old widths, overflowed 23,876 (trial kU):
+  the strip takes a fifth of the band's height, and the band's east-west
+  tracks are the scarce resource.
+- Clock tree: the flow's own tree passes the clock-pin slew, port-register
+  skew and the project's clock report on route-10; it has not been judged
+  on route-11's layout.
+- CI takes 79 minutes beside the runs (d477332) against the 20-minute aim.
 - Detection quality: the six model tests above.
 
 ## Tools
@@ -212,9 +189,12 @@ passed 10 of 10 in 63 minutes beside four trials (42 in the base's global
 placement). A clean clone of
 3bbd196 passed 10 of 10 in 70 minutes beside route-9 and two trials (38 in
 the base's global placement). A clean clone of aed7466 passed 10 of 10 in
-86 minutes at the lowest priority beside route-10's detailed routing.
+86 minutes at the lowest priority beside route-10's detailed routing, and
+a clean clone of d477332 10 of 10 in 79 minutes at a lower priority beside
+route-11's detailed routing and route-10e's sign-off.
 
-`make signoff` builds the base outline to GDS and runs `signoff run
+`make signoff` builds the base outline to GDS, with the repair stage after
+detailed routing, and runs `signoff run
 signoff/nprach.toml --record` with every check in both modes and corners,
 then the hand-off views, the clock report, the region check, the scan-shift
 and the four-state simulations (`make signoff-strip` does the same for the
