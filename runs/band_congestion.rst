@@ -330,7 +330,11 @@ repair, at 4 threads, with ``NPRACH_MACRO_GAPS`` changed:
      - stopped once ld had finished; 464 in the report after 40 (2,424 after 5)
 
 ld is the first global route of the base outline without overflow, and the
-flow takes its widths (commit d477332). In ld the pipelines of
+flow takes its widths (commit d477332). ``ld_units.png`` (drawn by
+``scripts/unit_map.py`` from ld's tree database) shows where each unit
+lies: the accumulate pipelines in black in both accumulate channels, lane
+0 in the middle channel, lanes 1 and 2 in the band above the accumulator
+memories, still partly one above the other. In ld the pipelines of
 ``u_acc_mem_i0`` and ``u_acc_mem_q0`` sit in their channel (median register
 x 1,433 and 1,435 um), but those of ``u_acc_mem_i1`` and ``u_acc_mem_q1``
 still lie mostly in the middle channel (2,154 and 2,168 um), and the nets
