@@ -332,7 +332,8 @@ repair, at 4 threads, with ``NPRACH_MACRO_GAPS`` changed:
 ld is the first global route of the base outline without overflow, and the
 flow takes its widths (commit d477332). ``ld_units.png`` (drawn by
 ``scripts/unit_map.py`` from ld's tree database) shows where each unit
-lies: the accumulate pipelines in black in both accumulate channels, lane
+lies: the accumulate logic in black, in both accumulate channels, with
+most of the second pair's pipeline registers in the middle channel, lane
 0 in the middle channel, lanes 1 and 2 in the band above the accumulator
 memories, still partly one above the other. In ld the pipelines of
 ``u_acc_mem_i0`` and ``u_acc_mem_q0`` sit in their channel (median register
