@@ -135,6 +135,11 @@ check) are new: the stage extracted again after its detailed route, and
 extraction drops the router's patches from the wires, as the sign-off's
 note says. The stage no longer extracts after routing (commit 085f472).
 
+On route-10e's final database the project's clock report (clock-tree
+slew at most 0.374 ns at ss), region check and scan-shift simulation
+passed, and the hand-off read-back passed 19 of 22 checks, failing as
+route-10 did on the hold at ``ahb_hrdata``.
+
 eco-2 ran the stage with placement estimates and without setup repair on
 the same routed database (at a lower priority beside the other runs):
 repair_design found 412 slew violations, resized 324 cells and inserted
