@@ -143,8 +143,25 @@ route-10 did on the hold at ``ahb_hrdata``.
 eco-2 ran the stage with placement estimates and without setup repair on
 the same routed database (at a lower priority beside the other runs):
 repair_design found 412 slew violations, resized 324 cells and inserted
-50 buffers, hold repair inserted 10 buffers, 1,866 nets were routed again,
-and the incremental global route and detailed routing ran. The detailed
-route stood at 2,087 violations after six of its ten iterations
-(16,557, 6,164, 5,762, 3,403, 2,510, 2,087) when this record was written;
-its slack after routing was not read.
+50 buffers, hold repair inserted 10 buffers, and 1,866 nets were routed
+again. Its detailed route fell from 16,557 to 1,455 violations in ten
+iterations. The flow's extraction then read (the stage at 5c5e2b4's
+parent, which still extracted after routing):
+
+.. code-block:: text
+
+    eco: before repair
+    worst slack max -3.235
+    worst slack min -0.015
+    tns max -253.904
+    eco: after repair
+    worst slack max -3.864
+    worst slack min 0.080
+    tns max -344.529
+
+Hold is met, and the slew and capacitance misses at both corners fell
+from 495 to 134 (``5_2_eco_before_checks.rpt`` and
+``5_2_eco_after_checks.rpt``), worst ``irq`` at 5.30 ns. Setup lost
+0.63 ns, since the nets routed again came out longer than before on this
+congested route and the stage does not repair setup. eco-2 had no sign-off
+run.

@@ -65,8 +65,8 @@ Detailed routing
 ----------------
 
 Detailed routing ran without a bound on its iterations. It started from
-fewer violations than route-10's bounded route did, and fell at about the
-same rate:
+fewer violations than route-10's bounded route did, fell at about the same
+rate through the first three iterations, and then much faster:
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +83,21 @@ same rate:
    * - 2
      - 33,868
      - 31,768
+   * - 3
+     - 9,964
+     - 7,830
+   * - 4
+     - 3,900 (route-10's last)
+     - 2,250
+   * - 5 to 9
+     - 
+     - 1,246, 987, 938, 863, 826
 
-The run was stopped in its fourth iteration for the landing, so route-11
-has no routed database. Its first three iterations give no sign that the
-clean global route lets detailed routing converge faster than on the
-congested one; the next run routes it to the end.
+The run was stopped in its eleventh iteration for the landing, so
+route-11 has no routed database yet. The count falls more slowly after the
+fifth iteration (826 after the tenth), so the remaining violations are of
+a kind that the router's later, costlier iterations have to settle; which
+kinds they are was not read. The next run routes it to the end.
 
 Not done in this run: the repair stage after routing, the final report,
 the GDS and the sign-off.
