@@ -145,8 +145,8 @@ the same routed database (at a lower priority beside the other runs):
 repair_design found 412 slew violations, resized 324 cells and inserted
 50 buffers, hold repair inserted 10 buffers, and 1,866 nets were routed
 again. Its detailed route fell from 16,557 to 1,455 violations in ten
-iterations. The flow's extraction then read (the stage at 5c5e2b4's
-parent, which still extracted after routing):
+iterations. The flow's extraction then read (the stage as at f5e20f2,
+which still extracted after routing):
 
 .. code-block:: text
 
@@ -159,9 +159,9 @@ parent, which still extracted after routing):
     worst slack min 0.080
     tns max -344.529
 
-Hold is met, and the slew and capacitance misses at both corners fell
+Hold is met, and the pins over a slew, capacitance or fanout limit fell
 from 495 to 134 (``5_2_eco_before_checks.rpt`` and
 ``5_2_eco_after_checks.rpt``), worst ``irq`` at 5.30 ns. Setup lost
-0.63 ns, since the nets routed again came out longer than before on this
-congested route and the stage does not repair setup. eco-2 had no sign-off
-run.
+0.63 ns. The stage does not repair setup, and the routes of the nets that
+it routed again were not compared with their earlier ones. eco-2 had no
+sign-off run.

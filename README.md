@@ -139,10 +139,10 @@ Open:
   wire and took route-10e from -3.24 to -9.28 ns by the flow's extraction
   (-10.018 ns in the sign-off). The stage now repairs
   slew, capacitance and hold only (commit f5e20f2). In that form (trial
-  eco-2 on route-10's routed database) it met hold and took the slew and
-  capacitance misses of the flow's extraction from 495 to 134, but setup
-  fell from -3.235 to -3.864 ns, since the nets that it routed again
-  (1,866, with every net on an SRAM pin) came out longer.
+  eco-2 on route-10's routed database) it met hold and took the pins over
+  a slew, capacitance or fanout limit in the flow's extraction from 495 to
+  134, but setup fell from -3.235 to -3.864 ns; it routed 1,866 nets
+  again, every net on an SRAM pin among them.
 - Antennas: repair at global route is on from commit 1a99abc (five rounds,
   ratio margin 30) and has not run yet; route-11's global route left 565
   nets over the rule without it.
