@@ -873,7 +873,7 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - 459,691
    * - route-11 base
      - clean checkout of d477332, from trial ld's tree database
-     - detailed route, stopped in its eleventh iteration (826 after the tenth)
+     - detailed route, stopped in its thirteenth iteration (748 after the twelfth)
      - -0.697 after repair at global route
      - -55.8
      - +0.081

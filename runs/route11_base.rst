@@ -89,13 +89,13 @@ rate through the first three iterations, and then much faster:
    * - 4
      - 3,900 (route-10's last)
      - 2,250
-   * - 5 to 9
+   * - 5 to 11
      - 
-     - 1,246, 987, 938, 863, 826
+     - 1,246, 987, 938, 863, 826, 772, 748
 
-The run was stopped in its eleventh iteration for the landing, so
+The run was stopped in its thirteenth iteration for the landing, so
 route-11 has no routed database yet. The count falls more slowly after the
-fifth iteration (826 after the tenth), so the remaining violations are of
+fifth iteration (748 after the twelfth), so the remaining violations are of
 a kind that the router's later, costlier iterations have to settle; which
 kinds they are was not read. The next run routes it to the end.
 

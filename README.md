@@ -23,7 +23,7 @@ repair: 0 overflow, setup -0.697 ns at ss with global-route parasitics and
 hold met, in 20 minutes against route-10's 1 hour 38. Its detailed routing
 was still running at this landing: 51,237 violations after its first
 iteration, 2,250 after its fifth (route-10's last, bounded, left 3,900) and
-826 after its tenth, when it was stopped (Route-11 record).
+748 after its twelfth, when it was stopped (Route-11 record).
 
 The last layout that went through the whole sign-off is route-10 (picture
 above): route-9's clean checkout of 3bbd196, pulled to 378dbe3 and
@@ -72,7 +72,7 @@ nothing later measured them.
 | Removal | 0 ns | PASS in both modes | route-10, 378dbe3 |
 | Clock-pin slew at tt | at most 150 ps | met (route-3: 1,034 ps) | route-10, 378dbe3 |
 | Port registers near the mean arrival | 0.5 ns | met (route-3: 1.65 ns at ss) | route-10, 378dbe3 |
-| Detailed route | no violation | 3,900 router violations after 5 bounded iterations, 1,870 after the repair stage's ten (route-10e, e408d52); route-11 on the clean global route: 826 after 10, stopped (route-3: 276,628 after 3) | route-10, 378dbe3 |
+| Detailed route | no violation | 3,900 router violations after 5 bounded iterations, 1,870 after the repair stage's ten (route-10e, e408d52); route-11 on the clean global route: 748 after 12, stopped (route-3: 276,628 after 3) | route-10, 378dbe3 |
 | DRC | clean | 1,463 markers in 10 rules (route-3: 80,445 in 19; route-10e: 2,096, 1,003 of them met3 area from patches that extraction dropped) | route-10, 378dbe3 |
 | LVS | clean | 177 shorts, 452 wire contacts with SRAM metal (route-3: 3,796 and 62,796; route-10e: 20 and 688) | route-10, 378dbe3 |
 | Antennas | clean | 697 nets, repair off (route-10e: 698; repair at global route is on from 1a99abc and has not run yet) | route-10, 378dbe3 |
@@ -128,7 +128,7 @@ Closed:
 Open:
 - Detailed routing of the clean global route: route-11's unbounded
   detailed route fell from 51,237 violations to 2,250 in five iterations
-  and to 826 in ten (Route-11 record); it was stopped for this landing. On route-10's
+  and to 748 in twelve (Route-11 record); it was stopped for this landing. On route-10's
   congested route, five bounded iterations left 3,900, and the repair
   stage's ten left 1,870 (route-10e).
 - Setup: -0.697 ns at ss after repair at global route on route-11, at the
