@@ -166,9 +166,13 @@ export POST_GLOBAL_ROUTE_TCL = $(NPRACH_ROOT)/flow/grt_post.tcl
 # against route-6's 10,170; the route took 52 minutes at 8 threads in
 # route-7, against 8 for 30 iterations in route-6 (runs/route7_base.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing runs with the router's own bound of 64 iterations now
-# that global route of the base outline is clean (route-10 was bounded to
-# iterations 0 to 4 on a global route that overflowed).
+# Detailed routing is bounded to iterations 0 to 11. On route-11's clean
+# global route the count fell from 51,237 to 2,250 in five iterations and to
+# 748 in twelve, the last two taking 15 minutes each; 676 of the 772 left
+# after ten lay on met3 and met4 at the SRAMs' pin edges (route-11's
+# record). The repair stage after routing routes
+# every net on an SRAM pin again, with its own bound.
+export DETAILED_ROUTE_END_ITERATION ?= 12
 
 # Antennas are repaired by the hook above, with a ratio margin, in as many
 # rounds as NPRACH_ANTENNA_ROUNDS gives. Each repair after detailed routing
