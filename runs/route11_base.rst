@@ -94,10 +94,44 @@ rate through the first three iterations, and then much faster:
      - 1,246, 987, 938, 863, 826, 772, 748
 
 The run was stopped in its thirteenth iteration for the landing, so
-route-11 has no routed database yet. The count falls more slowly after the
-fifth iteration (748 after the twelfth), so the remaining violations are of
-a kind that the router's later, costlier iterations have to settle; which
-kinds they are was not read. The next run routes it to the end.
+route-11 has no routed database. The count falls more slowly after the
+fifth iteration (748 after the twelfth), and iterations 11 and 12 took 15
+and 17 minutes.
+
+The router's report after the tenth iteration (772 markers) was read by
+type, layer and place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Count
+     - Where
+   * - NS Metal, met4
+     - 299
+     - all at seven x positions, the SRAMs' pin edges (1,475.2, 2,692.4,
+       65.3, 522.1, 3,148.7, 978.4 and 2,195.6 um)
+   * - Metal Spacing, met4, with an SRAM
+     - 240
+     - SRAM pin edges
+   * - Metal Spacing, met3, with an SRAM
+     - 86
+     - SRAM pin edges
+   * - Short, met4 and met3, with an SRAM
+     - 51
+     - SRAM pin edges, for example ``u_grid_mem.macro_dout1[8]``
+   * - Metal Spacing, met4, between nets
+     - 70
+     - not placed by this reading
+   * - Short and spacing, met1 and met2
+     - 26
+     - the band
+
+So 676 of the 772 markers are where wires reach the SRAMs' met4 pins,
+which stand 0.38 by 1.06 um at the macro's pin edge. The later iterations
+work on these pin escapes, not on congestion. This led to the bound of
+twelve iterations in e298def: the repair stage after routing rips up and
+routes again every net on an SRAM pin.
 
 Not done in this run: the repair stage after routing, the final report,
 the GDS and the sign-off.
