@@ -123,9 +123,9 @@ type, layer and place:
    * - Metal Spacing, met4, between nets
      - 70
      - not placed by this reading
-   * - Short and spacing, met1 and met2
+   * - Short and spacing on met1 and met2, one short on met4
      - 26
-     - the band
+     - not placed by this reading
 
 So 676 of the 772 markers are where wires reach the SRAMs' met4 pins,
 which stand 0.38 by 1.06 um at the macro's pin edge. The later iterations
