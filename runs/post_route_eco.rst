@@ -165,3 +165,51 @@ from 495 to 134 (``5_2_eco_before_checks.rpt`` and
 0.63 ns. The stage does not repair setup, and the routes of the nets that
 it routed again were not compared with their earlier ones. eco-2 had no
 sign-off run.
+
+Trial eco-3: setup repair outside the incremental route
+-------------------------------------------------------
+
+eco-3 ran a copy of the stage on the same routed database of route-10, at
+4 threads, with one change: repair_design, setup repair (margin 0) and
+hold repair ran before any incremental global route was opened, and the
+cleared nets then got guides from a global route of the whole block
+(``-congestion_iterations 100 -allow_congestion``). The copy extracted
+once more after its detailed route, for this measurement only. Its log:
+
+.. code-block:: text
+
+    eco: before repair
+    worst slack max -3.235
+    worst slack min -0.015
+    tns max -253.904
+    [INFO RSZ-0034] Found 412 slew violations.
+    [INFO RSZ-0038] Inserted 50 buffers in 246 nets.
+    eco: after repair_design
+    worst slack max -3.381
+    [INFO RSZ-0094] Found 274 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 34 buffers.
+    [INFO RSZ-0051] Resized 91 instances: 91 up, 0 up match, 0 down, 0 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    eco: after setup repair
+    worst slack max -1.250
+    tns max -48.536
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    eco: 2570 nets touched by repair or on SRAM pins, wires cleared on 2353
+    [INFO DRT-0199]   Number of violations = 22251.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 2116.    (iteration 8)
+    eco: after route, extracted
+    worst slack max -4.968
+    worst slack min 0.078
+    tns max -607.613
+
+Setup repair ran outside the incremental route, with no GRT-0703, and
+placement estimates gave -1.25 ns; after routing the extracted slack was
+-4.97 ns, worse than eco-2's -3.86 ns, and the router left 2,116 markers
+against eco-2's 1,455. The worst path (sta on the extracted parasitics,
+``g_lane[1].u_lane.twiddle_sine[2]`` to ``product_is_low[31]``) passes
+``place10368``, a ``buf_12`` whose net carries 1.003 pF after routing and
+gives the next ``a21oi_1`` 4.26 ns: the net was routed far longer than its
+placement estimate, on a database whose global route overflowed 601 (the
+old channel widths). So setup repair with placement estimates does not
+hold after routing on this database, and the stage keeps hold repair only;
+it was not tried on a clean global route.
