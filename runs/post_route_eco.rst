@@ -208,8 +208,9 @@ placement estimates gave -1.25 ns; after routing the extracted slack was
 against eco-2's 1,455. The worst path (sta on the extracted parasitics,
 ``g_lane[1].u_lane.twiddle_sine[2]`` to ``product_is_low[31]``) passes
 ``place10368``, a ``buf_12`` whose net carries 1.003 pF after routing and
-gives the next ``a21oi_1`` 4.26 ns: the net was routed far longer than its
-placement estimate, on a database whose global route overflowed 601 (the
-old channel widths). So setup repair with placement estimates does not
+gives the next ``a21oi_1`` 4.26 ns. The stage routed that net again: its
+extracted capacitance was 0.165 pF before the stage and 0.997 pF after
+(the two parasitics files), on a database whose global route overflowed
+601 (the old channel widths). So setup repair with placement estimates does not
 hold after routing on this database, and the stage keeps hold repair only;
 it was not tried on a clean global route.
