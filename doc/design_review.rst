@@ -601,3 +601,93 @@ search time of 2.06 ms at 3 lanes.
      - low
      - Derived from the strip only.
      - Floorplan check, utilization line of the revised outline (CI).
+
+Fifth review
+------------
+
+The floorplan with the 80 um accumulate channels and the 304 um middle
+channel (Specification, Floorplan) was reviewed against the requirements and
+the specification alone, with no run or tool, by a reviewer who had no part
+in the change. These parts were recomputed and hold: the channel widths
+(704 um in both plans, so the die and the middle channel's centre at
+x = 2,038.16 um are unchanged), the macro and halo area of 2,270,750 um2, the
+core of 352 rows, the free area and 40.9%, the band of 216.5 um, the strip of
+41.27 um and 47.1% on the specification's count, the fill of the 40, 60 and
+80 um channels, and the channel that each of the 14 ports' registers sits in
+for the row's orientations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - The text gave 2,945 overflow "with these widths" and 0 for the same
+       widths a sentence later.
+     - medium
+     - Each figure now names its widths: 6,073 (route-7's widths), 2,945
+       (60 and 344 um, units fenced, kK), 601 (open accumulate channels,
+       kQ), 0 (80 and 304 um, ld).
+     - Specification text.
+   * - W2
+     - The middle channel's contents (113,000 um2) fill 53.7% of its rows,
+       not about half, and leave about 2,700 um2 under the placer's 0.55.
+     - medium
+     - The text gives 54% and says that the channel's density after
+       placement has not been measured. Route-11's global route after the
+       tree is clean with this fill.
+     - Route-11 (global route overflow 0).
+   * - W3
+     - The utilization counts a 50 um south channel, and the macros stand at
+       47.84 um. On the placed geometry the cells fill 40.7% of the base and
+       46.8% of the revised outline, under the requirements' 47%.
+     - medium
+     - Open. The outline stays at 352 rows for the routed base; 351 rows
+       would give 41.0% and 47.3% and needs both outlines placed again. The
+       specification states both counts.
+     - Floorplan check, utilization line (on the specification's count).
+   * - W4
+     - The 16-row strip gives the neighbour 157,551 um2, 13.2% of the free
+       area, where the requirements ask for one eighth.
+     - medium
+     - The revised die now gives up exactly 41.27 um (3,631.24 x 932.49 um).
+       The core still loses 16 rows, and its north margin grows from 8.16 to
+       10.41 um.
+     - Floorplan of the revised outline (``outline.json``).
+   * - W5
+     - The revised band (173.0 um, 20% lower) has no density or track
+       figures, and no global route of the revised outline with the new
+       widths is cited.
+     - medium
+     - Trial sA routes the revised outline with the new widths globally
+       (Revised outline record). P4 gave the density estimate.
+     - Global route overflow of the revised outline (open, F5).
+   * - W6
+     - The die-area goal of 3,565,600 um2 had no source in the text.
+     - low
+     - Named as the sign-off limits' goal on die area.
+     - Specification text.
+   * - W7
+     - The south channel was 50, 47.84 and 48 um in different places, and
+       the site rounding and core margins were not given.
+     - low
+     - The table gives 47.84 um, the text says that the count assumes 50 um
+       (W3), and the rounding to 7,870 sites and the margins are stated.
+     - Specification text.
+   * - W8
+     - Route-7's widths as quoted (200, 100, 124 and 60 um elsewhere) add up
+       to 724 um, not 704.
+     - low
+     - The gap between the group memories was 40 um. Corrected.
+     - Specification text.
+   * - W9
+     - The list of nets that cross a macro leaves out antenna 1's samples,
+       which run from the west end to the port 0 registers of
+       ``u_group_mem1`` across ``u_group_mem0``.
+     - low
+     - Added to the list.
+     - Specification text.

@@ -70,8 +70,8 @@ Physical view
 - Outline, pins and macro positions are set by the flow from the synthesized
   area; the NPRACH detector specification derives them. For the frozen RTL
   the base outline's die is 3,631.24 x 973.76 um (core 3,620.20 x 957.44 um)
-  and the revised outline's 3,631.24 x 930.24 um, after a north strip of
-  43.52 um is given to the neighbor. Stream pins are on met3 at the middle of
+  and the revised outline's 3,631.24 x 932.49 um (core 3,620.20 x 913.92 um),
+  after a north strip of 41.27 um is given to the neighbor. Stream pins are on met3 at the middle of
   the west and east edges, AHB and ``irq`` on met2 at mid-length of the north
   edge, clocks, resets and scan on met2 at the mouth of the middle channel
   on the south edge. The revised outline keeps the west, east and south pins

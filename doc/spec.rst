@@ -907,10 +907,17 @@ the outline script asks for. With 489,044 um2 of cells (the synthesized 459,691 
 frozen RTL plus the growth of scan flops) the height is
 (489,044 / 0.41 + 2,270,750) / 3,620.20 = 957.4 um in whole rows, an aspect
 of 3.8, and the band above the macros is about 217 um tall. The die,
-3,631.24 x 973.76 um (3,535,956 um2), lies within the goal of 3,565,600 um2.
-The revised outline removes a strip of one eighth of the free area,
-1,195,374 / 8 / 3,620.20 = 41.3 um, rounded up to 16 rows (43.52 um), from the
-north edge, and the cells then fill 47.1% of what is left. The SRAMs are too long for one row in
+3,631.24 x 973.76 um (3,535,956 um2), lies within the sign-off limits' goal
+on die area of 3,565,600 um2. The row of 7 x 416.54 + 704 = 3,619.78 um is
+rounded up to 7,870 sites (3,620.20 um), and the core keeps margins of
+5.52 um (12 sites) east and west and 8.16 um (3 rows) north and south.
+The revised outline gives the north neighbour a strip of one eighth of the
+free area, 1,195,374 / 8 / 3,620.20 = 41.27 um, so its die is 3,631.24 x
+932.49 um. The core loses whole rows, 16 of them (43.52 um), and its north
+margin grows to 10.41 um. The cells then fill 47.1% of what is left. The
+macros stand 2.16 um lower than the 50 um that this count assumes, so on the
+placed geometry the free area is 1,201,975 um2 and the cells fill 40.7% and
+46.8% (Design review, Fifth review, W3). The SRAMs are too long for one row in
 their normal orientation (7 x 683 um) and too tall for two rows, so they stand
 in one row turned by 90 degrees (416.5 um wide, 683.1 um tall), 47.84 um
 above the south core edge (50 um, set down to the macro grid of 6.9 um from
@@ -962,7 +969,7 @@ on the other.
      - the gather above the group memories, the other lanes, the peak
        tracker above the east end, and the AHB target at mid-length under
        the north pins
-   * - South channel (48 um)
+   * - South channel (47.84 um)
      - routing only: the wires to the pins on the macros' south edges, and
        east-west wires between the channels' lower parts, which would
        otherwise cross the macros (global route after the tree: 9,950
@@ -985,14 +992,17 @@ pair at about a third. The two ends keep 60 um
 for the stream and port registers beside their pins. The other 304 um make one wide channel in the
 middle of the row: 284 um of rows, 0.21 mm2 free, which holds a lane (about
 88,000 um2) with part of the search control (21,000 um2) and the interface
-registers at about half, near the block's utilization. A lane there lies beside the
+registers at about 54%, close to the 0.55 density that global placement packs
+to, so the tree's and repair's buffers there have little room. The channel's
+density after placement has not been measured. A lane there lies beside the
 port 1 registers of ``u_acc_mem_q0`` and ``u_acc_mem_i1``, so fewer of its
 nets run along the band above the macros, where east-west capacity is
 scarce. Global route
-after the tree overflowed 2,945 with these widths against 6,073 with the
-earlier ones (a 200 um gather channel, 100 and 124 um ends and 60 um
-elsewhere): trial kK against route-7 (Units fenced into their channels
-record). With the two accumulate channels open to placement as well, it
+after the tree overflowed 6,073 with the earliest widths (100 and 124 um
+ends, 40 um between the group memories, a 200 um gather channel and 60 um
+elsewhere, route-7), and 2,945 with 60 um accumulate channels, a 344 um
+middle channel and every unit fenced (trial kK, Units fenced into their
+channels record). With the two accumulate channels open to placement, it
 overflowed 601 (trial kQ and route-9, Accumulate pipelines beside their
 memories record), and with them 80 um wide and the middle channel 304 um,
 0 (trial ld, Band congestion and detours at global route record). The gather, which the earlier plan held in the 200 um channel,
@@ -1003,6 +1013,8 @@ because a turned macro's two ports face opposite channels:
 
 - the ingest's read word and sum at each group memory (32 nets each), since
   it reads on port 1 and writes on port 0
+- antenna 1's samples, from the stream registers in the west end to the
+  port 0 registers of ``u_group_mem1``, across ``u_group_mem0``
 - the read words of ``u_acc_mem_i0`` and ``u_acc_mem_q1`` with their port 1
   addresses and selects (about 42 nets each), which cross two macros to the
   search in the middle channel

@@ -68,27 +68,32 @@ set core_height [expr {ceil(($cell_area / $utilization + $footprint) / $core_wid
 set free_area [expr {$core_width * $core_height - $footprint}]
 
 # NORTH STRIP
+# The die gives up exactly the neighbour's share; the core gives up whole rows,
+# so the north margin takes the rest of the last row.
 set strip 0.0
+set strip_rows 0.0
 if {$::env(NPRACH_STRIP_FRACTION) > 0} {
-  set strip [expr {ceil($::env(NPRACH_STRIP_FRACTION) * $free_area / $core_width / $row_height) * $row_height}]
+  set strip [expr {round($::env(NPRACH_STRIP_FRACTION) * $free_area / $core_width * 100) / 100.0}]
+  set strip_rows [expr {ceil($strip / $row_height) * $row_height}]
 }
 set base_height $core_height
-set core_height [expr {$core_height - $strip}]
+set core_height [expr {$core_height - $strip_rows}]
 set final_free [expr {$core_width * $core_height - $footprint}]
 
 # DIE
 lassign $::env(NPRACH_DIE_MARGIN) margin_x margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
+set die_y1 [expr {$margin_y + $base_height + $margin_y - $strip}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y $core_x1 $core_y1]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_x1 + $margin_x}] $die_y1]
 set ::nprach_base_die_height [expr {$base_height + 2 * $margin_y}]
 
 puts "outline: measured cell area [format %.0f $measured_area] um2, scan flops add [format %.0f $scan_growth] um2, sized for [format %.0f $cell_area] um2"
 puts "outline: $count macros turned to [format %.2f $macro_width] x [format %.2f $macro_height] um, footprint with halo $halo and south channel $above: [format %.0f $footprint] um2"
 puts "outline: core length = channels $gaps + $count x [format %.2f $macro_width] = [format %.2f $core_width] um"
 puts "outline: core height = ([format %.0f $cell_area] / $utilization + [format %.0f $footprint]) / [format %.2f $core_width] = [format %.2f $base_height] um (whole rows)"
-puts "outline: north strip [format %.2f $strip] um"
+puts "outline: north strip [format %.2f $strip] um of die, [format %.2f $strip_rows] um of core rows"
 puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.2f [expr {$core_width / $core_height}]], cells fill [format %.1f [expr {100 * $cell_area / $final_free}]]% of [format %.0f $final_free] um2"
 puts "outline: DIE_AREA $::env(DIE_AREA) CORE_AREA $::env(CORE_AREA)"
 
