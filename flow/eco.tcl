@@ -53,6 +53,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The incremental route sees the band full with the nets that keep their wires,
+# and with the stock adjustments it sent rerouted nets round the die: in
+# route-12, net13245 ran 6 mm between pins 556 um apart (0.16 pF before the
+# stage, 1.02 pF after). The rerouted nets may use the capacity that the first
+# route held back (NPRACH_ECO_LAYER_ADJUSTMENT).
+foreach layer {met1 met2 met3 met4} adjustment $::env(NPRACH_ECO_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # Setup repair is left to the global route stage. With placement estimates
