@@ -881,6 +881,36 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - eco-3 (trial)
+     - e408d52's repair stage with setup repair outside the incremental route, on route-10's routed database
+     - repair stage, detailed route of 9 iterations, extraction
+     - -4.968 extracted (-1.250 on placement estimates)
+     - -607.6
+     - +0.078
+     - 601 (route-10's)
+     - not run
+     - 53,407
+     - 459,691
+   * - route-12 base
+     - clean checkout of e298def, from route-11's tree database
+     - GDS and sign-off; detailed route 12 iterations, repair stage 10
+     - -4.013 sign-off at ss (-0.697 after repair at global route)
+     - -81.9
+     - +0.083
+     - 0
+     - 650
+     - 53,407
+     - 459,691
+   * - sA (trial)
+     - e298def, revised outline, route-11's netlist
+     - global route after the tree, without repair, stopped after 27 congestion iterations
+     - -3.05 after the tree
+     - -122.4
+     - +0.07
+     - 72,535 or more in the report after 25
+     - not run
+     - 53,407
+     - 459,691
 
 The records beside this table are Outline trial through global placement,
 SRAM power grid in the turned orientation, First synthesis and the choice of
@@ -891,11 +921,11 @@ Synthesis with adder cells, Interface registers and channel blockages, and
 Clock tree of our own, Units set in their channels, Route-7, Repair on
 the routed database, Units fenced into their channels, Accumulate
 pipelines beside their memories, Band congestion and detours at global
-route, Route-10, and Route-11. From cts-1 on, WNS,
+route, Route-10, Route-11 and Route-12. From cts-1 on, WNS,
 TNS and hold are the flow's own figures after the tree and repair at ss and
 ff with placement parasitics and propagated clocks, and overflow is the
 global router's total (for trials stopped in global route, the sum of
-the last congestion report's entries). For route-2, route-3, route-10 and route-10e they are the sign-off's worst setup at
+the last congestion report's entries). For route-2, route-3, route-10, route-10e and route-12 they are the sign-off's worst setup at
 ss and worst hold over both modes and all corners. place-strip-2 is the place
 report of the revised outline with the base's scan netlist, run at 2 threads.
 ``signoff.csv`` holds the figures that the sign-off of route-10e recorded.

@@ -83,3 +83,33 @@ Per layer, strip-7 overflowed met1 15,275, met2 8,791, met3 2,890 and met4
 overflows four and a half times as much as on the base. The
 trial was stopped when its repair at global route began. Not run on this
 outline: repair at global route, detailed routing and everything after it.
+
+Trial sA: the new channel widths
+--------------------------------
+
+Trial sA took route-11's scan-inserted netlist to the revised outline with
+the flow of e298def (accumulate channels 80 um, middle channel 304 um) at 4
+threads, without repair at global route, beside route-12. Its die was the
+earlier one, 43.52 um lower than the base's; the exact strip of 41.27 um
+came later (Design review, Fifth review, W4).
+
+===========================  ============  ============  ============
+figure                       kU (old)      ld (base)     sA
+===========================  ============  ============  ============
+slew misses after placement  646           176           2,159
+buffers added there          398           136           1,961
+setup WNS after the tree     -0.10 ns      -0.19 ns      -3.05 ns
+setup TNS after the tree     -0.30 ns      -0.51 ns      -122.4 ns
+global route, sum of report  27,243 (25)   1 (15)        72,535 (25)
+===========================  ============  ============  ============
+
+The last row sums the overflow of the global router's congestion report
+after the iteration in brackets. The report lists at most 20,000 gcells, and
+sA's listed that many in every report, so its sum is a lower bound. After
+placement the regions held 61.7% (band), 60.1% (middle channel) and 56.0%
+(accumulate channels), and the cells 609,213 um2, 58.7% of the free area.
+The trial was stopped in its 27th congestion iteration. With the new
+widths the revised outline routes far worse than with the old ones, and
+its placement already has twelve times the slew misses of the base's; why
+was not established. The revised outline stays open (Design review, F5 and
+W5).
