@@ -156,7 +156,10 @@ IR drop and power (119.3 mW). The project's own checks on the final
 database passed: region check, scan shift (4 chains of 1,443 or 1,444
 flops), the four-state reset simulation and the clock report (tree slew at
 most 0.358 ns at ss, clk insertion 5.18 to 6.19 ns at ss, 2.90 to 3.45 ns
-at tt and 1.95 to 2.33 ns at ff).
+at tt and 1.95 to 2.33 ns at ff). The hand-off views were written and read
+back: 19 of 22 checks passed, and the three timing views failed on hold at
+the 16 ``ahb_hrdata`` outputs, optimistic by up to 1.992 ns at ss, 1.053 ns
+at tt and 0.651 ns at ff.
 
 Setup, slew and capacitance were lost in the repair stage. Its own
 extraction read -0.648 ns before repair, and the sign-off -4.013 ns after.

@@ -81,7 +81,7 @@ where nothing later measured them.
 | Clock report (own script) | SDC's 0.75 ns on clock paths | PASS, tree slew at most 0.358 ns (ss), clk insertion 5.18 to 6.19 ns at ss, 2.90 to 3.45 at tt, 1.95 to 2.33 at ff | route-12, e298def |
 | Regions | per-region densities of the plan | PASS on the final database | route-12, e298def |
 | No unknown control output after reset | four-state simulation | PASS on the final netlist | route-12, e298def |
-| Hand-off views read back | LEF, Liberty, GDS, pins agree with the layout | 19 of 22 on route-10; the timing views' hold at ahb_hrdata is optimistic by up to 1.630 ns at ss | route-10, 378dbe3 |
+| Hand-off views read back | LEF, Liberty, GDS, pins agree with the layout | 19 of 22; the timing views' hold at ahb_hrdata is optimistic by up to 1.992 ns at ss, 1.053 at tt and 0.651 at ff (route-10: 1.630 at ss) | route-12, e298def |
 
 Six model tests of detection quality still fail and are listed in
 `signoff/pending`: two UEs on one candidate whose sidelobes add into a ghost
@@ -126,9 +126,10 @@ Open:
 - Antennas: 113 nets, most on nets that the repair stage routed again after
   antenna repair at global route.
 - LVS and routing: one short on met1 at 1,395.87, 669.97 um.
-- The hand-off views have not been written from route-12 within this
-  landing's record; on route-10 their hold at `ahb_hrdata` was optimistic
-  by up to 1.630 ns at ss (Hand-off read-back record).
+- Hand-off views: written from route-12 and read back, 19 of 22 checks
+  pass; the timing views' hold at `ahb_hrdata` is optimistic by up to
+  1.992 ns at ss, because the model keeps only the latest clock-to-output
+  arrival of the read-data mux (Hand-off read-back record).
 - The outline is sized on a 50 um south channel; on the placed geometry the
   cells fill 40.7% and 46.8% (Design review, W3).
 - The revised outline: with the new widths its global route overflowed
