@@ -901,6 +901,16 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - 650
      - 53,407
      - 459,691
+   * - route-12b base
+     - route-12's checkout pulled to 4f5bf2d, repair stage again from route-12's routed database
+     - GDS; sign-off of slack, electrical, antenna, routing and LVS only
+     - -1.426 sign-off at ss
+     - -34.9
+     - met
+     - 0
+     - not run
+     - 53,407
+     - 459,691
    * - sA (trial)
      - e298def, revised outline, route-11's netlist
      - global route after the tree, without repair, stopped after 27 congestion iterations

@@ -174,3 +174,57 @@ that keep their wires, at the capacity that the first route's adjustments
 leave, and sends the rerouted nets round the die. From 4f5bf2d the stage's
 incremental route may use the capacity that the first route held back
 (``NPRACH_ECO_LAYER_ADJUSTMENT``, 0 on met1 to met4).
+
+Route-12b: the repair stage with the held-back capacity
+-------------------------------------------------------
+
+Route-12b took route-12's checkout, pulled to 4f5bf2d, through the repair
+stage again from route-12's routed database (a flow variant of its own,
+10 threads), then fill, the final report and the GDS, and ran the sign-off
+checks that the change could move (``signoff run --only
+slack,electrical,antenna,routing,lvs``, 14 minutes, no record). The stage
+routed the same 2,291 nets again, and its router ended at 789 markers
+(route-12: 754). The three nets above came back at 0.543, 0.185 and
+0.448 pF (route-12: 1.022, 0.927 and 0.816; before the stage 0.162, 0.178
+and 0.099).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route-12
+     - Route-12b
+   * - Setup at ss, func
+     - -4.013 ns, 290 endpoints, TNS -81.9 ns
+     - -1.426 ns, 176 endpoints, TNS -34.9 ns
+   * - Hold
+     - met
+     - met
+   * - Slew at ss, tt, ff
+     - 466, 113, 54 pins
+     - 388, 81, 45 pins, worst 4.858 ns
+   * - Capacitance at ss, tt
+     - 13, 6 pins
+     - 7, 1 pins, worst 756.5 fF
+   * - Antennas
+     - 113 nets
+     - 100 nets
+   * - Router's markers in the sign-off's rules
+     - 718
+     - 762
+   * - Shorts (router, LVS)
+     - 1, 1
+     - 2, 1 (VDD, VSS and ``net15331``)
+   * - Wires touching SRAM inner metal
+     - 0
+     - 8
+
+The worst path is the same in both (``g_lane[1].u_lane.product_first`` to
+``sum_q[40]``). One rerouted net, ``net15331``, was routed into
+``u_acc_mem_q0`` between x 1,477 and 1,534 um: it shorts to VDD and VSS on
+met3 and met4 there and touches the macro's inner met1 eight times, so the
+extracted GDS joins VDD and VSS through it. The held-back capacity that the
+stage's incremental route now uses includes the gcells at the macros'
+edges, where the kit's LEF leaves the strip open (the obstructions of
+e716bca close it on met1 to met4). Route-12b is not a full sign-off;
+runs/signoff.csv stays route-12's.
