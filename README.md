@@ -32,7 +32,10 @@ Two causes remain behind nearly every miss:
   die (a two-pin net 556 um long came back with 6 mm of wire), so setup at
   ss fell from -0.648 ns before the stage to -4.013 ns and the slew and
   capacitance misses grew. From 4f5bf2d its incremental route may use the
-  capacity that the first route held back.
+  capacity that the first route held back: route-12b, the stage run again
+  on route-12's routed database with that change, read -1.426 ns at ss in
+  the sign-off's timing check, 388 slew and 7 capacitance misses, but one
+  rerouted net ran into an SRAM and joined VDD and VSS (Route-12 record).
 - Every marker that the router left (753 after detailed routing, 754 after
   the repair stage) lies at the SRAMs' pin edges, where the kit's LEF
   leaves a 0.62 um strip without obstructions and the router runs met4
@@ -114,8 +117,9 @@ Closed:
 
 Open:
 - Setup, slew and capacitance: the repair stage's detours (route-12:
-  -4.013 ns at ss, 466 slew and 13 capacitance misses). The fix in
-  4f5bf2d has not run yet. Before the stage the extraction read
+  -4.013 ns at ss, 466 slew and 13 capacitance misses; route-12b with
+  4f5bf2d: -1.426 ns, 388 and 7, and one net routed into
+  `u_acc_mem_q0`, shorting VDD to VSS). Before the stage the extraction read
   -0.648 ns; -0.697 ns remained after repair at global route, at the peak
   tracker's threshold product. The repair stage does not repair setup:
   setup repair with placement estimates inside the incremental route stops
