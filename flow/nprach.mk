@@ -170,8 +170,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # global route the count fell from 51,237 to 2,250 in five iterations and to
 # 748 in twelve, the last two taking 15 minutes each; 676 of the 772 left
 # after ten lay on met3 and met4 at the SRAMs' pin edges (route-11's
-# record). The repair stage after routing routes
-# every net on an SRAM pin again, with its own bound.
+# record). The repair stage after routing routes every net on an SRAM pin
+# again, with its own bound.
 export DETAILED_ROUTE_END_ITERATION ?= 12
 
 # Antennas are repaired by the hook above, with a ratio margin, in as many
