@@ -18,6 +18,16 @@ Clocks and resets
   recovery and removal against the AHB input budget of 9 ns.
 - Each reset must be low for at least 8 ``hclk`` cycles with both clocks
   running.
+- Clock insertion delay from the pin to the registers, from the project's
+  clock report on route-12's layout (base outline, not signed off):
+
+  ======  ==================  ==================  ==================
+  clock   ss 100 C 1.60 V     tt 25 C 1.80 V      ff -40 C 1.95 V
+  ======  ==================  ==================  ==================
+  clk     5.18 to 6.19 ns     2.90 to 3.45 ns     1.95 to 2.33 ns
+  hclk    2.55 to 2.97 ns     1.43 to 1.68 ns     0.97 to 1.14 ns
+  ======  ==================  ==================  ==================
+
 - In scan shift, ``clk`` and ``hclk`` run at 40 ns in phase, ``scan_en`` and
   ``test_mode`` are 1. There are four chains on ``scan_in[3:0]`` and
   ``scan_out[3:0]``; the chain that holds the ``hclk`` flops ends behind a
