@@ -214,3 +214,14 @@ extracted capacitance was 0.165 pF before the stage and 0.997 pF after
 601 (the old channel widths). So setup repair with placement estimates does not
 hold after routing on this database, and the stage keeps hold repair only;
 it was not tried on a clean global route.
+
+Route-12 and route-12b
+----------------------
+
+On route-12's clean global route the stage (as at e298def) read -0.648 ns
+before repair and the sign-off -4.013 ns after it: its incremental route
+sent rerouted nets round the die, because the nets that keep their wires
+fill the band at the capacity that the first route's adjustments leave.
+Route-12b ran the stage again with that capacity released
+(``NPRACH_ECO_LAYER_ADJUSTMENT``, 4f5bf2d) and read -1.426 ns, with one net
+routed into an SRAM. The figures are in the Route-12 record.
