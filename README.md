@@ -29,15 +29,15 @@ that no longer matched a miss, and the row is now removed.
 Two causes remain behind nearly every miss:
 
 - The repair stage after routing sent the nets it routed again round the
-  die (a two-pin net 556 um long came back with 6 mm of wire), so setup at
+  die (a two-pin net whose pins are 556 um apart came back with 6 mm of wire), so setup at
   ss fell from -0.648 ns before the stage to -4.013 ns and the slew and
   capacitance misses grew. From 4f5bf2d its incremental route may use the
   capacity that the first route held back: route-12b, the stage run again
   on route-12's routed database with that change, read -1.426 ns at ss in
   the sign-off's timing check, 388 slew and 7 capacitance misses, but one
   rerouted net ran into an SRAM and joined VDD and VSS (Route-12 record).
-- Every marker that the router left (753 after detailed routing, 754 after
-  the repair stage) lies at the SRAMs' pin edges, where the kit's LEF
+- Nearly every marker that the router left (753 after detailed routing, 754
+  after the repair stage) lies at the SRAMs' pin edges, where the kit's LEF
   leaves a 0.62 um strip without obstructions and the router runs met4
   wires in it. From e716bca the run-time LEF closes that strip; this has
   not been routed yet.
@@ -69,7 +69,7 @@ where nothing later measured them.
 | Slew, capacitance | no miss | 466 and 13 pins at ss, 113 and 6 at tt, 54 and 0 at ff, worst 7.548 ns and 1,045 fF on rerouted nets | route-12, e298def |
 | Clock-pin slew at tt | at most 150 ps | met | route-12, e298def |
 | Port registers near the mean arrival | 0.5 ns | met | route-12, e298def |
-| Detailed route | no violation | 753 after 12 iterations, 754 after the repair stage's 10, all at the SRAMs' pin edges; 718 markers in the sign-off's rules, 1 short | route-12, e298def |
+| Detailed route | no violation | 753 after 12 iterations, 754 after the repair stage's 10, nearly all at the SRAMs' pin edges; 718 markers in the sign-off's rules, 1 short | route-12, e298def |
 | DRC | clean | 650 markers in 3 rules (m4.1 596, m4.2 53, m1.2 1; route-10e: 2,096 in 9) | route-12, e298def |
 | LVS | clean | 1 short, no wire touching SRAM metal (route-10e: 20 and 688) | route-12, e298def |
 | Antennas | clean | 113 nets, worst ratio 796 on met3 (route-10e: 698) | route-12, e298def |
