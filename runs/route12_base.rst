@@ -58,7 +58,7 @@ at ss on its own extraction before repair, resized 377 cells, inserted 71
 buffers for 455 slew misses and 17 hold buffers, and routed 2,291 nets
 again.
 
-Every marker that the router left lies at the SRAMs' pin edges or beside
+Nearly every marker that the router left lies at the SRAMs' pin edges or beside
 them (the router's report by kind, with a marker counted at an SRAM when
 it names the macro or lies within 3 um of a pin edge):
 
