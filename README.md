@@ -140,7 +140,7 @@ Open:
   72,535 or more after 25 congestion iterations, its placement needed 1,961
   buffers against the base's 136, and setup after the tree was -3.05 ns
   (trial sA); the cause was not established.
-- CI took 62 minutes at the last landing against the 20-minute aim.
+- CI took 57 to 62 minutes against the 20-minute aim.
 - Detection quality: the six model tests above.
 
 ## Tools
@@ -173,7 +173,9 @@ the base's global placement). A clean clone of aed7466 passed 10 of 10 in
 86 minutes at the lowest priority beside route-10's detailed routing, and
 a clean clone of d477332 10 of 10 in 79 minutes at a lower priority beside
 route-11's detailed routing and route-10e's sign-off. The landing CI of cd25602 passed
-in 3,746 s (62 minutes).
+in 3,746 s (62 minutes), and a clean clone of 6106a0b 10 of 10 in 3,416 s
+(57 minutes) with nothing beside it, 34 of them in the base's global
+placement.
 
 `make signoff` builds the base outline to GDS, with the repair stage after
 detailed routing, and runs `signoff run
