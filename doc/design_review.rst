@@ -129,7 +129,8 @@ Second review
        (Specification, Peak tracker and Sidelobe levels), in the RTL since
        the one-pass tracker.
      - Model test ``test_quality_single_ue_one_report`` passes. In noise one
-       sidelobe in 46 reports still passes its level
+       sidelobe among 46 reports at 4 repetitions and amplitude 900 still
+       passes its level
        (``test_single_ue_in_noise_one_report``, failing and listed).
    * - S2
      - The mean energy of the grid includes the signal, so a single UE can
@@ -441,8 +442,8 @@ signoff/pending and in the verification document.
      - Tables by floor class were computed from the definition. At ``q = 9``
        the counts fell to 338, 90 and 18, at ``q = 6`` they stayed at 390, 178
        and 34, and with the 1/8 margin the single UEs in noise then gave two
-       rank 1 reports in 47 detections; a 1/4 margin removed them but raised
-       the counts above the single table's. One table is kept, and the blind
+       rank 1 reports at 4 repetitions and amplitude 900; a 1/4 margin
+       removed them but raised the counts above the single table's. One table is kept, and the blind
        offsets are in Limits of the two-peak rule.
      - Open. Model test ``test_quality_second_ue_3db_below`` (second UE 3 dB
        below at (38, 2)) fails: rank 1 is at (38, 1), one frequency step

@@ -68,8 +68,9 @@ these cases are open items in signoff/pending:
   main lobe;
 - a second UE at an offset with a high sidelobe level is not taken, and a
   neighbouring point may be reported instead;
-- in noise a sidelobe can pass its level as a rank 1 (one of 285 reports in
-  the model's test of single UEs in noise).
+- in noise a sidelobe can pass its level as a rank 1 (one among 46 reports
+  at 4 repetitions and amplitude 900 in the model's test of single UEs in
+  noise).
 
 A receiver that acts on rank-1 reports should check them against the rank-0
 report of the same candidate.

@@ -368,19 +368,23 @@ Addresses not listed read 0 and ignore writes. Unused bits read 0.
      - ACTIVE
      - 1
      - 0
-     - an occasion is being received
+     - an occasion is being received: from its ``tuser`` beat leaving the
+       input buffer to its last beat or abort
    * -
      -
      - SEARCHING
      - 2
      - 0
-     - a search is running
+     - a search is running: from the end of the last repetition's
+       accumulation until the end-of-occasion word is queued, waits for
+       FIFO places included
    * -
      -
      - PENDING
      - 3
-     - 0
-     - a register write has not yet reached the ``clk`` side
+     - 1
+     - a configuration register write, or ``hresetn``, has left register
+       values that have not yet reached the ``clk`` side
    * - 0x01C
      - IRQ_STATUS (W1C)
      - DONE
@@ -398,7 +402,7 @@ Addresses not listed read 0 and ignore writes. Unused bits read 0.
      - CONFIG_ERROR
      - 2
      - 0
-     - an occasion was refused: ``OFFSET + count > 48``
+     - an occasion was refused: ENABLE 1 and ``OFFSET + count > 48``
    * - 0x020
      - IRQ_ENABLE
      - DONE, FRAME_ERROR, CONFIG_ERROR
@@ -417,17 +421,18 @@ configuration. STATUS bits 0 to 2 are synchronized from ``clk`` and lag it by
 up to four ``hclk`` cycles.
 
 The register file takes a write at the end of its data phase. A read in the
-next transfer returns the new value. ``irq`` is registered and follows the
-status one ``hclk`` cycle later.
+next transfer returns the new value. An event sets its IRQ_STATUS bit within
+16 ``hclk`` cycles. ``irq`` is registered and follows the status one ``hclk``
+cycle later.
 
 Timing of a configuration change
 --------------------------------
 
-A configuration write reaches the ``clk`` side within about 12 ``hclk``
-cycles when no transfer is in flight, and within about twice that when one
-is. An occasion uses the configuration that the ``clk`` side holds in the cycle
-of its ``tuser`` beat's handshake on ``s_axis``, for its whole length, search
-included, even when that beat then waits in the input buffer. Software that wants a
+A configuration write reaches the ``clk`` side within 12 ``hclk`` cycles
+when no transfer is in flight, and within 24 when one is. An occasion uses
+the configuration that the ``clk`` side holds in the cycle of its ``tuser``
+beat's handshake on ``s_axis``, for its whole length, search included, even
+when that beat then waits in the input buffer. Software that wants a
 new configuration to act on a given occasion must write it at least 1 us
 before that occasion's first beat and check STATUS.PENDING is 0.
 
@@ -472,17 +477,19 @@ Where requests meet
      - Never in the same pass; a point is read only after all of its
        candidate's antenna 0 energies are written.
    * - ``rst_n`` during an occasion, search or report
-     - All are lost, with no end-of-occasion word. The register file and
-       interrupt status stay. The configuration is sent again after release,
-       and ``s_axis_tready`` stays low until it arrives.
+     - All are lost, with no end-of-occasion word. Events that have not yet
+       set their interrupt bit when ``rst_n`` falls are lost. The register
+       file and interrupt status stay. The configuration is sent again after
+       release, and ``s_axis_tready`` stays low until it arrives.
    * - ``rst_n`` during a configuration transfer
      - The transfer completes after release or is repeated; the ``clk`` side
        ends up with the complete held set.
    * - ``hresetn`` during traffic
      - The occasion, search and reports go on with the configuration in use.
        The register reset values reach the ``clk`` side and act from the next
-       occasion. Events raised during or just before the reset set their
-       interrupt bits after release.
+       occasion. An event whose interrupt bit is not yet set when ``hresetn``
+       falls sets it after release; one that set it in the last four ``clk``
+       cycles before may set it again.
    * - ``hresetn`` during a configuration transfer
      - The ``clk`` side captures either the complete set in flight or
        nothing; the held copy is not reset, so it never sees a mixture.

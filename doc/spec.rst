@@ -212,10 +212,11 @@ occasion. Beats outside an occasion are dropped without error.
 The received configuration is copied with the ``tuser`` beat at its handshake on
 ``s_axis``. The beat may then wait in the input buffer (see Stalls), and the copy
 becomes the configuration in use when the occasion starts, so a write made
-while the beat waits acts from the next occasion. If ``enable`` is 0 the occasion is not started and its
-beats are dropped. If ``offset + count > 48`` the occasion is refused: the
-configuration-error interrupt bit is set, an end-of-occasion word with the
-error bit is queued, and the beats are dropped.
+while the beat waits acts from the next occasion. With ``enable`` 0 an
+occasion is neither started nor refused, and its beats are dropped. If
+``offset + count > 48`` the occasion is refused: the configuration-error
+interrupt bit is set, an end-of-occasion word with the error bit is queued,
+and the beats are dropped.
 
 Stalls
 ~~~~~~
@@ -426,8 +427,9 @@ these that applies, in one cycle:
 1. ``E > E1``. ``P`` becomes the best. The old entries are taken in the order
    old best, the higher of the old second and backup, the other one (empty
    entries are skipped). The new second is the first of them that is clear of
-   ``P``, or empty. The new backup is the first of the others that does not lie
-   under ``P``, or empty.
+   ``P``, or empty. The new backup is the first of the remaining old entries,
+   in the same order and without the new second, that does not lie under
+   ``P``, or empty.
 2. ``P`` is clear of the best, and the second is empty or ``E > E2``. ``P``
    becomes the second, and the higher of the old second and backup becomes the
    backup.
@@ -625,7 +627,7 @@ moves by about ``2 a v``, so the margin is set on the amplitude and not on the
 energy. We chose 1/8 with the reference model against the floor of class 10
 (``10 N - 512 E1``). Against the class floor of Noise floor and threshold, the
 model's test of single UEs in noise (``test_single_ue_in_noise_one_report``)
-gives one rank 1 report in 47 detections at 4 repetitions and amplitude 900, a
+gives one rank 1 among 46 reports at 4 repetitions and amplitude 900, a
 sidelobe at 0.635 of the best where the level is 10. This test fails and is
 listed as open. The largest levels sit around the main lobe and at timing
 distances 24 to 30 with frequency distance 3 or 4, where a tracker without
@@ -637,9 +639,9 @@ candidate. We computed tables by floor class from the same definition, over
 ``s`` in steps of 1/128 within each class. At ``q = 9`` the offsets with a
 timing distance of 4 or more and a level of at least 4, 8 and 16 fell from
 394, 178 and 34 to 338, 90 and 18, and at ``q = 6`` they stayed at 390, 178
-and 34. With the 1/8 margin those tables gave two rank 1 reports in the same
-47 detections, and the margin of 1/4 that removed them raised the counts at
-``q = 9`` to 428, 182 and 28. One table is therefore kept.
+and 34. With the 1/8 margin those tables gave two rank 1 reports at 4
+repetitions and amplitude 900, and the margin of 1/4 that removed them raised
+the counts at ``q = 9`` to 428, 182 and 28. One table is therefore kept.
 
 .. csv-table:: Level ``L`` by timing distance (rows) and frequency distance (columns)
    :header: "dist", "0", "1", "2", "3", "4"
@@ -843,9 +845,12 @@ same on the way back, at most 3 cycles of either clock.
      - ``ahb_hreadyout`` high, ``irq`` low
    * - After release
      - the ``hclk`` side sends the held configuration again, and
-       ``s_axis_tready`` stays low until it has arrived
+       ``s_axis_tready`` stays low until it has arrived; events that had not
+       set their interrupt bit when ``rst_n`` fell are lost
      - the register reset values are sent to the ``clk`` side and act from
-       the next occasion; events raised meanwhile set their interrupt bits
+       the next occasion; an event whose interrupt bit is not yet set when
+       ``hresetn`` falls sets it after release, and one that set it in the
+       last four ``clk`` cycles before may set it again
 
 With both resets together the block starts as from power-up. ``test_mode``
 holds the internal resets under the reset ports' control, so scan capture can

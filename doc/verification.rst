@@ -341,8 +341,10 @@ What is not covered
   reset values after release, so the bench does not see whether the set in
   flight was captured whole before them.
 - Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
-- STATUS.PENDING is only polled, never checked to rise after a write, and the
-  delivery time of a configuration (about 12 ``hclk`` cycles) is not held to
-  a bound.
+- STATUS.PENDING is only polled, never checked to rise after a write or
+  hresetn, and the delivery time of a configuration (Interface, Timing of a
+  configuration change) is not held to a bound. The time from an event to
+  its IRQ_STATUS bit is checked only by reading IRQ_STATUS 12 ``hclk``
+  cycles after a case's last word is taken.
 - Repetition counts, cell identities and thresholds other than those of the
   case files.
