@@ -8,7 +8,7 @@ include flow/flow.mk
 
 .PHONY: ci model-test cases function early signoff signoff-strip signoff-run signoff-run-strip \
   clock-report clock-report-strip check-floorplan-final check-floorplan-final-strip \
-  scan-sim scan-sim-placed scan-sim-strip xsim layout-image layout-image-strip handoff handoff-strip check-handoff
+  placed-netlist scan-sim scan-sim-placed scan-sim-strip xsim xsim-placed xsim-final xsim-final-strip layout-image layout-image-strip handoff handoff-strip check-handoff
 
 # LANDING CHECKS
 ci:
@@ -64,17 +64,31 @@ scan-sim:
 
 # The placed netlist, written without taps, for the scan-shift simulation in CI
 PLACED_NETLIST = $(FLOW_BUILD)/placed/nprach_placed.v
-scan-sim-placed:
+$(PLACED_NETLIST): $(BASE_RESULTS)/3_5_place_dp.odb
 	mkdir -p $(dir $(PLACED_NETLIST))
 	echo 'read_db $(BASE_RESULTS)/3_5_place_dp.odb; write_verilog -remove_cells sky130_fd_sc_hd__tapvpwrvgnd_1 $(PLACED_NETLIST)' \
 	  | openroad -exit -no_splash
+
+placed-netlist: $(PLACED_NETLIST)
+
+scan-sim-placed: $(PLACED_NETLIST)
 	scripts/scan_sim.sh $(PLACED_NETLIST)
 
 scan-sim-strip:
 	scripts/scan_sim.sh $(STRIP_RESULTS)/6_final.v
 
+# The four-state reset simulation: on the RTL, on the placed netlist (CI) and on the final netlists
 xsim:
 	scripts/xsim.sh
+
+xsim-placed: $(PLACED_NETLIST)
+	scripts/xsim.sh --netlist $(PLACED_NETLIST)
+
+xsim-final:
+	scripts/xsim.sh --netlist $(BASE_RESULTS)/6_final.v
+
+xsim-final-strip:
+	scripts/xsim.sh --netlist $(STRIP_RESULTS)/6_final.v
 
 # Picture of the final layout, for the run records
 LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/layout_image.tcl

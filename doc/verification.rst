@@ -313,6 +313,36 @@ tracker or with the regenerated case files.
    * - ``nprach_peak``: only bit 7 of the threshold's low byte used
      - ``fifo_full``: candidate 0 reported at (35, -2) ahead of candidate 11
 
+Four-state reset simulation
+---------------------------
+
+``scripts/xsim.sh`` (``tb/xsim/nprach_xsim_tb.sv``) starts Icarus with every
+register unknown, holds each reset for the minimum 160 ns with both clocks
+running, and reads every register in the first ``hclk`` cycles after
+``hresetn`` rises. It checks ``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast`` and ``scan_out`` at each falling ``clk`` edge and
+``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` at each falling ``hclk`` edge,
+from the first one after its reset is asserted until 400 ``clk`` cycles
+after both releases and the reads, in four runs:
+both resets together, together with aligned clock edges, ``rst_n`` first and
+``hresetn`` first. ``test_mode`` and ``scan_en`` are 0.
+
+- ``make xsim`` runs it on the RTL, elaborated by read_slang, in CI and in
+  ``make signoff``.
+- ``make xsim-final`` runs it on the final netlist with the kit's cell models
+  and the SRAM model, in ``make signoff`` (``xsim-final-strip`` for the
+  revised outline); ``make xsim-placed`` on the base's placed netlist. The
+  models give every flop 1 ns from clock or reset to output, so on a netlist
+  the check starts at the first falling edge at least 2 ns after each
+  reset's assertion.
+- Planted faults: ``tests/faults/report_tvalid_no_reset.patch`` on the RTL
+  and ``tests/faults/netlist_tvalid_no_reset.sed`` on a netlist each make
+  every run fail with ``m_axis_tvalid`` unknown.
+
+On a netlist the four ``scan_out`` bits are unknown from reset on, since in
+function mode each follows the last register of its chain and every chain
+ends on a register without reset (``signoff/pending``).
+
 What is not covered
 -------------------
 

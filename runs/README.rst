@@ -931,7 +931,7 @@ Synthesis with adder cells, Interface registers and channel blockages, and
 Clock tree of our own, Units set in their channels, Route-7, Repair on
 the routed database, Units fenced into their channels, Accumulate
 pipelines beside their memories, Band congestion and detours at global
-route, Route-10, Route-11 and Route-12. From cts-1 on, WNS,
+route, Route-10, Route-11, Route-12 and Route-13. From cts-1 on, WNS,
 TNS and hold are the flow's own figures after the tree and repair at ss and
 ff with placement parasitics and propagated clocks, and overflow is the
 global router's total (for trials stopped in global route, the sum of

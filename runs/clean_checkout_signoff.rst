@@ -92,7 +92,8 @@ Project's own checks
 - Region check: PASS (band 52.1%, gather channel 59.8%, group channel 61.1%,
   accumulator channels 55.3%, 51.6% placed, four chains of 1,241 flops).
 - Scan-shift simulation of the final netlist: PASS on all four chains.
-- Four-state reset simulation: PASS.
+- Four-state reset simulation, on the RTL (the script had no netlist step):
+  PASS.
 
 ``runs/signoff.csv`` holds the figures that this run recorded, and
 ``route3_base.png`` is its layout. Not run on this layout: any repair

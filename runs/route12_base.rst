@@ -154,9 +154,11 @@ Every other check passed: bench, coverage, mutants, equivalence, crossings,
 gate simulation, clocks, corners, exceptions, placement, the power grid,
 IR drop and power (119.3 mW). The project's own checks on the final
 database passed: region check, scan shift (4 chains of 1,443 or 1,444
-flops), the four-state reset simulation and the clock report (tree slew at
-most 0.358 ns at ss, clk insertion 5.18 to 6.19 ns at ss, 2.90 to 3.45 ns
-at tt and 1.95 to 2.33 ns at ff). The hand-off views were written and read
+flops) and the clock report (tree slew at most 0.358 ns at ss, clk
+insertion 5.18 to 6.19 ns at ss, 2.90 to 3.45 ns at tt and 1.95 to 2.33 ns
+at ff). The four-state reset simulation passed on the RTL only: at e298def
+``make xsim`` elaborates the RTL, and no step gave the routed netlist to a
+four-state simulator. The hand-off views were written and read
 back: 19 of 22 checks passed, and the three timing views failed on hold at
 the 16 ``ahb_hrdata`` outputs, optimistic by up to 1.992 ns at ss, 1.053 ns
 at tt and 0.651 ns at ff.

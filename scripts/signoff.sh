@@ -31,6 +31,7 @@ if [ "$outline" = base ]; then
   step regions make check-floorplan-final
   step scan make scan-sim
   step xsim make xsim
+  step xsim-final make xsim-final
 else
   step gds make gds-strip
   step image make layout-image-strip
@@ -39,6 +40,7 @@ else
   step clocks make clock-report-strip
   step regions make check-floorplan-final-strip
   step scan make scan-sim-strip
+  step xsim-final make xsim-final-strip
 fi
 
 if [ "$failed" -gt 0 ]; then

@@ -13,6 +13,9 @@ module nprach_xsim_tb;
   real hclk_period = 20.03;
   real hclk_delay = 3.3;
   real stagger_ns = 0.0;
+  // A netlist run sets settle_ns: the cell models give every flop 1 ns from
+  // its reset to its output, so an output sampled sooner is still changing.
+  real settle_ns = 0.0;
 
   // CLOCKS AND RESETS
   // Both clocks run from time zero, before and during the resets.
@@ -77,7 +80,8 @@ module nprach_xsim_tb;
 
   // CHECKING
   // Each domain's outputs are checked at every falling edge of its clock,
-  // from the first one after its reset is asserted to the end of the run.
+  // from the first one at least settle_ns after its reset is asserted to the
+  // end of the run.
   localparam int OUTPUTS = 7;
   string names [OUTPUTS];
 
@@ -168,6 +172,7 @@ module nprach_xsim_tb;
 
     void'($value$plusargs("order=%s", order));
     void'($value$plusargs("stagger_ns=%f", stagger_ns));
+    void'($value$plusargs("settle_ns=%f", settle_ns));
     // Icarus cannot compare strings in a case statement
     if (order == "together") begin
       core_start = 0.0;
@@ -182,8 +187,8 @@ module nprach_xsim_tb;
       $display("XSIM FAIL: unknown order %s", order);
       $finish;
     end
-    $display("order %s, clk %0.2f ns, hclk %0.2f ns from %0.2f ns, resets %0.1f ns, stagger %0.1f ns",
-             order, clk_period, hclk_period, hclk_delay, RESET_NS, stagger_ns);
+    $display("order %s, clk %0.2f ns, hclk %0.2f ns from %0.2f ns, resets %0.1f ns, stagger %0.1f ns, settle %0.1f ns",
+             order, clk_period, hclk_period, hclk_delay, RESET_NS, stagger_ns, settle_ns);
 
     // The resets are asserted away from both clock edges and held for exactly
     // the minimum length.
@@ -193,6 +198,7 @@ module nprach_xsim_tb;
       begin
         #(core_start);
         rst_n = 1'b0;
+        #(settle_ns);
         @(negedge clk) check_core = 1;
       end
       begin
@@ -202,6 +208,7 @@ module nprach_xsim_tb;
       begin
         #(ahb_start);
         hresetn = 1'b0;
+        #(settle_ns);
         @(negedge hclk) check_ahb = 1;
       end
       begin

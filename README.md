@@ -83,7 +83,7 @@ where nothing later measured them.
 | Scan shift | every chain | 4 chains of 1,443 or 1,444 flops pass on the final netlist | route-12, e298def |
 | Clock report (own script) | SDC's 0.75 ns on clock paths | PASS, tree slew at most 0.358 ns (ss), clk insertion 5.18 to 6.19 ns at ss, 2.90 to 3.45 at tt, 1.95 to 2.33 at ff | route-12, e298def |
 | Regions | per-region densities of the plan | PASS on the final database | route-12, e298def |
-| No unknown control output after reset | four-state simulation | PASS on the final netlist | route-12, e298def |
+| No unknown control output after reset | four-state simulation | RTL: PASS (route-12, e298def). Placed netlist: FAIL, `scan_out[3:0]` unknown from reset on, the other six outputs known throughout (route-13, a59df3f's flow). Not yet run on a routed netlist | route-12; route-13 |
 | Hand-off views read back | LEF, Liberty, GDS, pins agree with the layout | 19 of 22; the timing views' hold at ahb_hrdata is optimistic by up to 1.992 ns at ss, 1.053 at tt and 0.651 at ff (route-10: 1.630 at ss) | route-12, e298def |
 
 Six model tests of detection quality still fail and are listed in
@@ -109,8 +109,9 @@ Closed:
 - On route-12's layout the sign-off passed hold in both modes at every
   corner, setup at tt, clock-pin slew, port-register skew, IR drop, power,
   gate simulation, equivalence, crossings, the bench, coverage and mutants,
-  and the project's clock report, region check, scan shift and four-state
-  simulation passed on its final database.
+  and the project's clock report, region check and scan shift passed on its
+  final database. Its four-state simulation ran on the RTL only, and
+  passed.
 - The width change of the channels was reviewed against the requirements
   by a reviewer with no part in it (Design review, Fifth review); its
   findings are fixed in the specification or listed as open.
@@ -140,6 +141,10 @@ Open:
   72,535 or more after 25 congestion iterations, its placement needed 1,961
   buffers against the base's 136, and setup after the tree was -3.05 ns
   (trial sA); the cause was not established.
+- Four-state reset simulation of a netlist: on route-13's placed netlist
+  the four `scan_out` bits are unknown from reset on, since each chain ends
+  on a register without reset. `make signoff` runs the simulation on the
+  final netlist from this commit on; no routed netlist has been through it.
 - CI took 57 to 62 minutes against the 20-minute aim.
 - Detection quality: the six model tests above.
 
@@ -181,8 +186,9 @@ placement.
 detailed routing, and runs `signoff run
 signoff/nprach.toml --record` with every check in both modes and corners,
 then the hand-off views, the clock report, the region check, the scan-shift
-and the four-state simulations (`make signoff-strip` does the same for the
-revised outline). Route-3 took 3 hours 25 minutes at 8 threads from a clean
+simulation and the four-state simulations of the RTL and the final netlist
+(`make signoff-strip` does the same for the revised outline, without the
+RTL run). Route-3 took 3 hours 25 minutes at 8 threads from a clean
 checkout to the end of the project's checks, 112 minutes of it in detailed
 routing. In route-4 synthesis took 4 minutes, placement 18 (most of it in
 the timing-driven global placement) and the tree 2. Flat timing across a hierarchy does not apply: the block is one
@@ -197,7 +203,7 @@ flat level.
 | `tb/` | testbench, SRAM simulation model, scan-shift and four-state benches |
 | `model/` | reference model, case generator and self-tests |
 | `tests/cases/` | generated bench cases and the floorplan check's bad case |
-| `tests/faults/` | planted faults for the sign-off's fault check |
+| `tests/faults/` | planted faults for the sign-off's fault check and the four-state simulation |
 | `constraints/` | SDC per mode |
 | `flow/` | ORFS configurations and hooks |
 | `scripts/` | landing and sign-off drivers, floorplan check, scan and four-state simulations, clock report, congestion map, global-route detour count |
