@@ -47,58 +47,6 @@ def add_antenna_area(text):
     return "".join(out), added
 
 
-def close_edge_strips(text):
-    # The kit's obstructions stop 0.62 um inside the macro's edge on met1 to
-    # met4. The router ran met4 wires in that strip along the pin edges and
-    # left notches and spacing errors at the pins, and met1 and met2 wires
-    # there touched the macro's own metal in LVS. Each obstruction that ends
-    # on that line is carried out to the edge, so the gaps around the pins stay.
-    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
-    width, height = float(size.group(1)), float(size.group(2))
-    inset = 0.62
-    head, obs = text.split("\n   OBS\n", 1)
-    obs, tail = obs.split("\n   END\n", 1)
-    out = []
-    layer = None
-    added = 0
-    for line in obs.splitlines():
-        out.append(line)
-        match = re.match(r"\s*LAYER\s+(\w+)\s*;", line)
-        if match:
-            layer = match.group(1)
-            continue
-        match = re.match(r"(\s*)RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;", line)
-        if not match or layer not in ("met1", "met2", "met3", "met4"):
-            continue
-        indent = match.group(1)
-        x0, y0, x1, y1 = (float(value) for value in match.groups()[1:])
-        left, bottom = abs(x0 - inset) < 1e-6, abs(y0 - inset) < 1e-6
-        right, top = abs(x1 - width + inset) < 1e-6, abs(y1 - height + inset) < 1e-6
-        pieces = []
-        if bottom:
-            pieces.append((x0, 0.0, x1, inset))
-        if top:
-            pieces.append((x0, height - inset, x1, height))
-        if left:
-            pieces.append((0.0, y0, inset, y1))
-        if right:
-            pieces.append((width - inset, y0, width, y1))
-        for corner, box in (
-            (left and bottom, (0.0, 0.0, inset, inset)),
-            (right and bottom, (width - inset, 0.0, width, inset)),
-            (left and top, (0.0, height - inset, inset, height)),
-            (right and top, (width - inset, height - inset, width, height)),
-        ):
-            if corner:
-                pieces.append(box)
-        for box in pieces:
-            out.append(f"{indent}RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;")
-            added += 1
-    if added == 0:
-        sys.exit("sram_views: no obstruction ends at the edge strip")
-    return head + "\n   OBS\n" + "\n".join(out) + "\n   END\n" + tail, added
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out_dir")
@@ -118,12 +66,10 @@ def main():
 
     with open(f"{kit}/lef/{MACRO}.lef") as source:
         lef, count = add_antenna_area(source.read())
-    lef, strips = close_edge_strips(lef)
     with open(f"{args.out_dir}/{MACRO}.lef", "w") as target:
         target.write(lef)
 
-    print(f"sram_views: {MACRO} Liberty for slow and fast without the pin slew limit, "
-          f"LEF with {count} antenna areas and {strips} obstructions out to the edge")
+    print(f"sram_views: {MACRO} Liberty for slow and fast without the pin slew limit, LEF with {count} antenna areas")
 
 
 if __name__ == "__main__":
