@@ -911,6 +911,16 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - route-13 base
+     - clean checkout of a59df3f (the SRAMs' edge strip closed, e716bca), from synthesis
+     - global route with repair, stopped
+     - -4.851 after repair at global route (-0.159 after the tree)
+     - -390.3
+     - +0.074
+     - 369
+     - not run
+     - 53,407
+     - 459,691
    * - sA (trial)
      - e298def, revised outline, route-11's netlist
      - global route after the tree, without repair, stopped after 27 congestion iterations

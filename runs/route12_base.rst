@@ -95,7 +95,8 @@ example ``net14506`` runs on met4 at x = 1,474.30 um beside
 end on its pins, and each end leaves an NS Metal marker of 0.15 x 0.19 um
 inside the edge. From e716bca the flow's run-time copy of the SRAM's LEF
 carries each obstruction that ends on that line out to the macro's edge,
-keeping the kit's gaps round the pins (193 rectangles). Trial oA, route-12's
+keeping the kit's gaps round the pins (193 rectangles); route-13 judged
+that at global route, and ceecf52 reverts it (Route-13 record). Trial oA, route-12's
 global route with the same obstructions added to the database's macro
 master, was stopped after its first detailed-route iteration (57,405
 violations, against route-12's 54,669) to free the cores for the repair
@@ -227,6 +228,6 @@ The worst path is the same in both (``g_lane[1].u_lane.product_first`` to
 met3 and met4 there and touches the macro's inner met1 eight times, so the
 extracted GDS joins VDD and VSS through it. The held-back capacity that the
 stage's incremental route now uses includes the gcells at the macros'
-edges, where the kit's LEF leaves the strip open (the obstructions of
-e716bca close it on met1 to met4). Route-12b is not a full sign-off;
+edges, where the kit's LEF leaves the strip open (e716bca closed it on
+met1 to met4 until ceecf52). Route-12b is not a full sign-off;
 runs/signoff.csv stays route-12's.

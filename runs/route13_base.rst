@@ -4,8 +4,9 @@ Route-13
 Route-13 is a clean checkout of a59df3f running ``make signoff
 FLOW_CORES=10`` from synthesis: the first run of the base outline from the
 sources since e716bca (the SRAMs' run-time LEF with the edge strip closed)
-and 4f5bf2d (the repair stage's layer adjustments). Its placed netlist also
-gave the first four-state reset simulation of a mapped netlist.
+and 4f5bf2d (the repair stage's layer adjustments). It was stopped after
+global route. Its placed netlist also gave the first four-state reset
+simulation of a mapped netlist.
 
 Synthesis and placement
 -----------------------
@@ -16,6 +17,45 @@ placement parasitics::
 
     place_report: clk setup WNS -5.190 ns, TNS -157.25 ns, 228 of 12751 endpoints failing
     place_report: hclk setup WNS 5.710 ns, TNS 0.00 ns, 0 of 300 endpoints failing
+
+Clock tree and global route
+---------------------------
+
+The tree and its repair repeated route-11's: setup -0.159 ns at ss, hold
++0.080 ns with 324 hold buffers, placement parasitics. Global route then
+ended with congestion, the first overflow on the base since the channel
+widths changed::
+
+    [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            335440        166781           49.72%             2 /  0 / 73
+    met2            319447        153153           47.94%             0 /  1 / 32
+    met3            268047        112675           42.04%             3 /  0 / 246
+    met4            170950         32349           18.92%             0 /  1 / 18
+    Total          1093884        464958           42.51%             5 /  2 / 369
+
+Route-12, with the kit's obstructions, had 1,112,744 of capacity and no
+overflow. Of the congestion report's 333 entries (373 overflow), 239 (277)
+lie in gcells that hold an SRAM's east edge, where its pins are, and 236
+of those have capacity 0, for example::
+
+    violation type: Horizontal congestion
+        srcs: net:u_acc_mem_i0.macro_dout0\[22\] net:net15329
+        comment: capacity:0 usage:2 overflow:2
+        bbox = (1393.8000, 469.2000) - (1400.7000, 476.1000) on Layer -
+
+``u_acc_mem_i0``'s east edge is at x = 1,394.96 um, inside that gcell. The
+obstructions carried out to the edge leave the gcell that holds the pins
+with no horizontal track, so nets into the pins overflow or detour. Repair
+at global route then read::
+
+    final |      19 |     466 |       88 |     10 |    52 |    +0.1% |   -4.851 |     -390.3 |     -465.1 |    517 | u_ingest.rep\[4\]$_DFFE_PN0P_/D
+
+against route-12's -0.697 ns at 260 endpoints. With overflow and setup
+this far off, the run was stopped before detailed routing, and ceecf52
+reverts e716bca. The markers at the SRAM edges (Route-12 record) need a
+fix that leaves the global router the pin-edge gcells, for instance
+blockages that only the detailed router reads; none is tried yet.
 
 Four-state reset simulation of the placed netlist
 -------------------------------------------------

@@ -39,8 +39,10 @@ Two causes remain behind nearly every miss:
 - Nearly every marker that the router left (753 after detailed routing, 754
   after the repair stage) lies at the SRAMs' pin edges, where the kit's LEF
   leaves a 0.62 um strip without obstructions and the router runs met4
-  wires in it. From e716bca the run-time LEF closes that strip; this has
-  not been routed yet.
+  wires in it. Closing that strip in the run-time LEF (e716bca) left the
+  gcells at the SRAMs' pin edges with no capacity in global route
+  (route-13: overflow 369, setup -4.851 ns after repair), so ceecf52
+  reverts it.
 
 The revised outline does not route yet: with the new channel widths its
 global route overflowed more than before (trial sA, Revised outline
@@ -127,7 +129,8 @@ Open:
   with GRT-0703, and outside it (trial eco-3) its buffers came back
   worse once routed (Repair on the routed database record).
 - Detailed routing: 753 markers at the SRAMs' pin edges, and DRC m4.1 and
-  m4.2 at the same edges. The LEF change in e716bca has not been routed.
+  m4.2 at the same edges. Closing the edge strip in the LEF failed at
+  global route (route-13) and is reverted.
 - Antennas: 113 nets, most on nets that the repair stage routed again after
   antenna repair at global route.
 - LVS and routing: one short on met1 at 1,395.87, 669.97 um.
