@@ -21,8 +21,9 @@ placement parasitics::
 Clock tree and global route
 ---------------------------
 
-The tree and its repair repeated route-11's: setup -0.159 ns at ss, hold
-+0.080 ns with 324 hold buffers, placement parasitics. Global route then
+After the tree and its repair, with placement parasitics, setup at ss was
+-0.159 ns and hold +0.080 ns with 324 hold buffers (trial ld, whose tree
+route-11 and route-12 continued: -0.19 and +0.08 ns). Global route then
 ended with congestion, the first overflow on the base since the channel
 widths changed::
 
@@ -44,9 +45,10 @@ of those have capacity 0, for example::
         comment: capacity:0 usage:2 overflow:2
         bbox = (1393.8000, 469.2000) - (1400.7000, 476.1000) on Layer -
 
-``u_acc_mem_i0``'s east edge is at x = 1,394.96 um, inside that gcell. The
-obstructions carried out to the edge leave the gcell that holds the pins
-with no horizontal track, so nets into the pins overflow or detour. Repair
+``u_acc_mem_i0``'s east edge is at x = 1,394.96 um, inside that gcell.
+With the obstructions carried out to the edge, the global router gives the
+gcell that holds the pins no horizontal capacity, and nets into the pins
+overflow there or detour. Repair
 at global route then read::
 
     final |      19 |     466 |       88 |     10 |    52 |    +0.1% |   -4.851 |     -390.3 |     -465.1 |    517 | u_ingest.rep\[4\]$_DFFE_PN0P_/D
