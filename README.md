@@ -164,7 +164,7 @@ Verilator 5, Icarus Verilog, KLayout, the sky130A PDK with its SRAM macros
 
 It runs `make ci` (`scripts/ci.sh`): the model's self-tests, `signoff run
 signoff/nprach.toml --only lock,design,bench,coverage,mutants` and the
-four-state reset simulation, side by side with the flow through detailed
+four-state reset simulation of the RTL, side by side with the flow through detailed
 placement of both outlines (the base's global placement first, then the two
 detailed placements at 7 and 6 threads), `signoff run --early` on the placed
 database, the scan-shift simulation of the placed netlist, and
