@@ -19,13 +19,13 @@ Clocks and resets
 - Each reset must be low for at least 8 ``hclk`` cycles with both clocks
   running.
 - Clock insertion delay from the pin to the registers, from the project's
-  clock report on route-12's layout (base outline, not signed off):
+  clock report on route-14's layout (base outline, not signed off):
 
   ======  ==================  ==================  ==================
   clock   ss 100 C 1.60 V     tt 25 C 1.80 V      ff -40 C 1.95 V
   ======  ==================  ==================  ==================
-  clk     5.18 to 6.19 ns     2.90 to 3.45 ns     1.95 to 2.33 ns
-  hclk    2.55 to 2.97 ns     1.43 to 1.68 ns     0.97 to 1.14 ns
+  clk     5.18 to 6.19 ns     2.89 to 3.45 ns     1.94 to 2.33 ns
+  hclk    2.54 to 2.96 ns     1.43 to 1.67 ns     0.96 to 1.14 ns
   ======  ==================  ==================  ==================
 
 - In scan shift, ``clk`` and ``hclk`` run at 40 ns in phase, ``scan_en`` and

@@ -921,6 +921,16 @@ route-2. DRC is the kit's deck on the GDS. Area is the synthesized cell area wit
      - not run
      - 53,407
      - 459,691
+   * - route-14 base
+     - clean checkout of ceecf52's tree, from synthesis (make signoff)
+     - GDS, sign-off and the project's checks; detailed route 12 iterations, repair stage 10
+     - -1.426 sign-off at ss (-0.697 after repair at global route)
+     - -34.9
+     - +0.083
+     - 0
+     - 649
+     - 53,407
+     - 459,691
    * - sA (trial)
      - e298def, revised outline, route-11's netlist
      - global route after the tree, without repair, stopped after 27 congestion iterations
@@ -941,14 +951,14 @@ Synthesis with adder cells, Interface registers and channel blockages, and
 Clock tree of our own, Units set in their channels, Route-7, Repair on
 the routed database, Units fenced into their channels, Accumulate
 pipelines beside their memories, Band congestion and detours at global
-route, Route-10, Route-11, Route-12 and Route-13. From cts-1 on, WNS,
+route, Route-10, Route-11, Route-12, Route-13 and Route-14. From cts-1 on, WNS,
 TNS and hold are the flow's own figures after the tree and repair at ss and
 ff with placement parasitics and propagated clocks, and overflow is the
 global router's total (for trials stopped in global route, the sum of
-the last congestion report's entries). For route-2, route-3, route-10, route-10e and route-12 they are the sign-off's worst setup at
+the last congestion report's entries). For route-2, route-3, route-10, route-10e, route-12 and route-14 they are the sign-off's worst setup at
 ss and worst hold over both modes and all corners. place-strip-2 is the place
 report of the revised outline with the base's scan netlist, run at 2 threads.
-``signoff.csv`` holds the figures that the sign-off of route-10e recorded.
+``signoff.csv`` holds the figures that the sign-off of route-14 recorded.
 
 place-5
 -------

@@ -95,6 +95,6 @@ Project's own checks
 - Four-state reset simulation, on the RTL (the script had no netlist step):
   PASS.
 
-``runs/signoff.csv`` holds the figures that this run recorded, and
-``route3_base.png`` is its layout. Not run on this layout: any repair
+This run's record was ``runs/signoff.csv`` until a later sign-off
+replaced it, and ``route3_base.png`` is its layout. Not run on this layout: any repair
 after routing, antenna repair, and a read-back of the hand-off views.

@@ -109,7 +109,7 @@ did not pass::
     SIGNOFF FAIL nprach (not signed off): 22 passed; failed: slack, clocks; open: routing, antenna, drc, lvs, electrical; not applicable: lock, frozen, rebuilt, levels, record
 
 The sign-off took about 45 minutes, 42 of them in the kit's DRC deck, and
-``runs/signoff.csv`` holds its record. The two FAIL checks fail only on
+its record was ``runs/signoff.csv`` until a later sign-off replaced it. The two FAIL checks fail only on
 route-3's pending rows under which nothing fails any more. Those rows are
 removed, and the rows that still fail carry route-10's figures.
 

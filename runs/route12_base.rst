@@ -229,5 +229,6 @@ met3 and met4 there and touches the macro's inner met1 eight times, so the
 extracted GDS joins VDD and VSS through it. The held-back capacity that the
 stage's incremental route now uses includes the gcells at the macros'
 edges, where the kit's LEF leaves the strip open (e716bca closed it on
-met1 to met4 until ceecf52). Route-12b is not a full sign-off;
-runs/signoff.csv stays route-12's.
+met1 to met4 until ceecf52). Route-12b is not a full sign-off, so
+it wrote no ``runs/signoff.csv``; route-14 is its full sign-off (Route-14
+record).
