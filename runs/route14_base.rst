@@ -80,7 +80,9 @@ These are route-12b's figures for the five checks that it ran. ``net15331``
 stage's incremental route, now free to use the held-back capacity at the
 macros' edges, sends into ``u_acc_mem_q0`` between x 1,477 and 1,534 um
 (Route-12 record, route-12b). The LVS failure is that net: the pending
-list names route-12's short, not this one. Every other check passed:
+list named route-12's short, not this one. With signoff/pending carrying
+route-14's figures, ``signoff run --only lvs,routing`` on this layout read
+OPEN for both (12 minutes). Every other check passed:
 bench, coverage, mutants, equivalence, RTL match, structure, crossings,
 gate simulation, clocks, corners, exceptions, constraints, placement,
 macros, the power grid, IR drop (1.24%) and power. ``runs/signoff.csv``
