@@ -148,7 +148,7 @@ Open:
   placed netlist (route-13): the four `scan_out` bits are unknown from
   reset on, since in function mode each follows the last register of its
   chain and every chain ends on a register without reset.
-- CI took 57 to 62 minutes against the 20-minute aim.
+- CI took 47 to 62 minutes against the 20-minute aim.
 - Detection quality: the six model tests above.
 
 ## Tools
@@ -181,9 +181,10 @@ the base's global placement). A clean clone of aed7466 passed 10 of 10 in
 86 minutes at the lowest priority beside route-10's detailed routing, and
 a clean clone of d477332 10 of 10 in 79 minutes at a lower priority beside
 route-11's detailed routing and route-10e's sign-off. The landing CI of cd25602 passed
-in 3,746 s (62 minutes), and a clean clone of 6106a0b 10 of 10 in 3,416 s
+in 3,746 s (62 minutes), a clean clone of 6106a0b 10 of 10 in 3,416 s
 (57 minutes) with nothing beside it, 34 of them in the base's global
-placement.
+placement, and a clean clone of 9dbaf37 10 of 10 in 2,799 s (47 minutes)
+with nothing beside it, 25 of them in the base's global placement.
 
 `make signoff` builds the base outline to GDS, with the repair stage after
 detailed routing, and runs `signoff run
