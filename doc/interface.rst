@@ -478,7 +478,7 @@ Where requests meet
        candidate's antenna 0 energies are written.
    * - ``rst_n`` during an occasion, search or report
      - All are lost, with no end-of-occasion word. Events that have not yet
-       set their interrupt bit when ``rst_n`` falls are lost. The register
+       set their interrupt bit when ``rst_n`` falls may be lost. The register
        file and interrupt status stay. The configuration is sent again after
        release, and ``s_axis_tready`` stays low until it arrives.
    * - ``rst_n`` during a configuration transfer
@@ -487,9 +487,10 @@ Where requests meet
    * - ``hresetn`` during traffic
      - The occasion, search and reports go on with the configuration in use.
        The register reset values reach the ``clk`` side and act from the next
-       occasion. An event whose interrupt bit is not yet set when ``hresetn``
-       falls sets it after release; one that set it in the last four ``clk``
-       cycles before may set it again.
+       occasion. An event raised while ``hresetn`` is low, or whose interrupt
+       bit is not yet set when it falls, sets its bit after release; one that
+       set it in the last four ``clk`` cycles before the fall may set it
+       again.
    * - ``hresetn`` during a configuration transfer
      - The ``clk`` side captures either the complete set in flight or
        nothing; the held copy is not reset, so it never sees a mixture.

@@ -845,12 +845,13 @@ same on the way back, at most 3 cycles of either clock.
      - ``ahb_hreadyout`` high, ``irq`` low
    * - After release
      - the ``hclk`` side sends the held configuration again, and
-       ``s_axis_tready`` stays low until it has arrived; events that had not
-       set their interrupt bit when ``rst_n`` fell are lost
+       ``s_axis_tready`` stays low until it has arrived; events that have
+       not yet set their interrupt bit when ``rst_n`` falls may be lost
      - the register reset values are sent to the ``clk`` side and act from
-       the next occasion; an event whose interrupt bit is not yet set when
-       ``hresetn`` falls sets it after release, and one that set it in the
-       last four ``clk`` cycles before may set it again
+       the next occasion; an event raised while ``hresetn`` is low, or whose
+       interrupt bit is not yet set when it falls, sets its bit after
+       release; one that set it in the last four ``clk`` cycles before the
+       fall may set it again
 
 With both resets together the block starts as from power-up. ``test_mode``
 holds the internal resets under the reset ports' control, so scan capture can
